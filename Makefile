@@ -1,0 +1,29 @@
+# pimc block: verification, flow and sign-off
+SHELL := /bin/bash
+PYTHON ?= python3
+export PYTHONPATH := $(CURDIR)/model
+
+.PHONY: all vectors model-check unit bench signoff-ci early check
+
+all: place
+
+vectors:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-check:
+	bash model/check.sh
+
+unit:
+	set -e; for t in tests/unit/*/run.sh; do echo "== $$t"; bash $$t; done
+
+bench:
+	bash tb/run_bench.sh
+
+# function checks of the sign-off command on the sources
+signoff-ci:
+	signoff run signoff/pimc.toml --only lock,design,bench --out build/signoff/ci
+
+early: build/flow/place_global.odb
+	signoff run signoff/pimc.toml --early build/flow/place_global.odb --out build/signoff/early
+
+include flow/flow.mk

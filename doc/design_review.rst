@@ -1,0 +1,141 @@
+Erinome-PIMC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands.
+
+The "covered by" column names the bench run (``+test=...``), the unit test (``tests/unit/...``), the check or the run record that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Ten register ranks from west pin to east pin gave a bus latency of ten cycles against nine.
+     - serious
+     - Nine ranks E0 to E8, with 2Y minus the three products in one carry-save sum and one prefix add at E7.
+     - every bench run checks the latency of every word; ``FIGURE bus_latency_cycles`` in ``test=workload``
+   * - DR-2
+     - A reset of one domain alone reset one end of a toggle handshake, so the other end saw a false toggle and applied the register defaults (ANTENNA 0 instead of 3), or kept defaults while ANTENNA read back 5.
+     - serious
+     - Either reset clears both ends of both handshakes, the register file resends the full bundle after either reset, and the specification states what each domain runs during the other's reset.
+     - ``test=reset_clk``, ``test=reset_hclk`` (reset in each cycle of a configuration and a STATUS transfer)
+   * - DR-3
+     - RB boundaries taken from subcarrier 0 and a bin count: a lost subcarrier-0 bin cleaned RB 17 with RB 16's weights and shifted every later RB.
+     - serious
+     - Weights and partial sums carry a (symbol, RB) tag with a valid bit; the first own bin with a new tag fetches and starts new sums; short RBs are dropped and counted.
+     - ``test=rb_edges``
+   * - DR-4
+     - CLEAR acting mid-symbol let in-flight write-backs and solves write into cleared words, and let the old antenna's RBs accumulate into fresh records.
+     - serious
+     - CLEAR and ANTENNA changes take effect at the first bin of a new symbol tag, abort work in flight, empty the solve list, invalidate held weights and partial sums, and run the clear with the record port to itself.
+     - ``test=clear_antenna``
+   * - DR-5
+     - Saturating accumulators one by one made the Gram matrix indefinite (first pivot -0.025M against +0.029M), and a zero block with no loading had no rule.
+     - serious
+     - A common right shift of all 15 accumulators when any would pass 26 bits; a pivot that is zero or negative keeps the previous weights and is counted.
+     - ``test=block_shift``, ``tests/unit/accum``, ``tests/unit/solver``
+   * - DR-6
+     - At one sample a cycle the third symbol overwrote a capture buffer that the FFT was using, and spectra built from mixed data were used unflagged.
+     - serious
+     - A symbol is captured only into a released buffer, otherwise it is dropped and counted as an overrun; the interface states the minimum symbol spacing.
+     - ``test=overrun``, ``tests/unit/fft``
+   * - DR-7
+     - Two rows of five SRAM slots could not hold one facing pair per branch in the north row.
+     - serious
+     - Six slots north (three pairs, 142.3 um), four south from the west edge to about 95 um, spare width at one end, no gap under 14 um.
+     - floorplan check (``make check-floorplan``) in CI
+   * - DR-8
+     - The text and the table disagreed on when the record SRAM samples the weight words.
+     - minor
+     - First word sampled at E2, second at E3, whose data go straight into the E4 operands.
+     - own-bin timing table in the specification; ``test=workload`` and ``test=rb_edges`` (first bin of each RB)
+   * - DR-9
+     - A centred south row left 37.6 x 84 um for about 12,000 cells in the south-east (88 to 96% local density).
+     - minor
+     - The south row starts at the west edge.
+     - placement density in the first placement run record
+   * - DR-10
+     - The clock pin sat over an SRAM at the south centre, and the farthest sink gave 310 to 370 ps of insertion against 350.
+     - minor
+     - The clock pin lands over logic rows east of the south row with the root buffer at the pin; the specification budgets insertion by stage.
+     - floorplan check (clock pin position); insertion and skew script on the first clock tree (open)
+   * - DR-11
+     - Hold buffers on the SRAM inputs (about 6,900) were not in the area budget.
+     - minor
+     - The outline is fixed at RTL freeze from the measured placed and repaired area.
+     - cell counts by stage in the run records
+   * - DR-12
+     - Synchronously reset registers behind a gate whose enable is low kept X after reset.
+     - minor
+     - The synchronized reset is ORed into the enable of every clock gate in front of registers it resets.
+     - four-state Icarus run after reset (open)
+   * - DR-13
+     - FORGET and LOADING applied at each write-back or solve made the first affected RB depend on crossing latency; FFT_SCALE could split a symbol's branches.
+     - minor
+     - A bundle applies at the first bin of a new symbol tag; FFT_SCALE is latched once when a transform starts.
+     - ``test=contract``
+   * - DR-14
+     - Round-to-nearest in alpha A never decays values up to 0.5 / (1 - alpha).
+     - minor
+     - The forgetting product rounds toward zero.
+     - ``tests/unit/accum``; model self-test of decay over empty symbols
+   * - DR-15
+     - A clear of the ``hclk`` copy of STATUS was undone by the next transfer.
+     - minor
+     - The clear travels to ``clk`` as an amount and clears only what was read.
+     - ``test=status_clear``
+   * - DR-16
+     - Shift left SRAM enables and handshake toggles random before functional use.
+     - minor
+     - Functional use after shift starts with both resets.
+     - scan shift simulation ending with both resets and one functional symbol (open)
+   * - DR-17
+     - The synchronized reset held the register file two more ``hclk`` edges after ``hresetn`` rose, so a write there was lost with OKAY.
+     - minor
+     - The interface gives the first accepted transfer after each reset (edge k+2).
+     - ``test=reset_hclk``, ``test=reset_clk`` (access at edge k+1 and k+2)
+   * - DR-18
+     - Own bins closer than two cycles collided in the shared accumulator multipliers.
+     - minor
+     - The later bin passes unchanged, is not accumulated and is counted in CLOSE.
+     - ``test=rb_edges``, ``test=status_clear``
+   * - DR-19
+     - A rule against fetching between a solve's two writes was not needed and blocked writes while the bus idled.
+     - minor
+     - Dropped; the timing contract keeps an RB's fetch away from its own solve.
+     - timing contract item 5; no test needed
+   * - DR-20
+     - FFT cycle counts were understated (each pass is 256 cycles plus its drain).
+     - minor
+     - About 1,400 cycles a branch and 4,400 for three.
+     - ``FIGURE fft_cycles`` in ``test=workload``; ``tests/unit/fft``
+   * - R2-1
+     - With one silent branch the third loaded pivot equals LOADING; a rule rejecting pivots "not above the loading term" rejected every solve, so nothing was ever cancelled.
+     - serious
+     - Fixed in the specification before the RTL: only a pivot that is zero or negative keeps the previous weights.
+     - ``test=block_shift`` (one and two silent branches), ``tests/unit/solver``
+   * - R2-2
+     - A second register write in the same symbol replaced a pending bundle and cancelled its CLEAR or STATUS clear.
+     - serious
+     - Fixed in the specification before the RTL: commands are ORed into the next bundle and into a pending-clear flag kept until executed; STATUS clears apply on arrival.
+     - ``test=clear_antenna`` (CLEAR followed by a second write), ``tests/unit/binpath``
+   * - R2-3
+     - A reset of one domain, asserted asynchronously into the other domain's handshake, could load a half-updated bundle (ANTENNA 3 to 4 giving 7 or 0).
+     - serious
+     - Fixed in the specification before the RTL: a domain's reset reaches the other domain through a synchronizer, and the sender's toggle and hold register are reset only once the receiver is seen in reset.
+     - ``test=reset_hclk``, ``test=reset_clk``; crossings check at sign-off
+   * - R2-4
+     - Partial sums were handed to the write-back only at the next new tag, so RB 51 was written back in the next symbol with the next symbol's FORGET.
+     - minor
+     - Fixed in the specification before the RTL: the hand-off happens when the twelfth bin has been accumulated; a new tag only discards an incomplete RB.
+     - ``test=contract`` (FORGET change at a symbol boundary), ``tests/unit/accum``
+   * - R2-5
+     - Whether own bins were accumulated during the clear sequence was undefined, and their write-backs could not run.
+     - minor
+     - Fixed in the specification before the RTL: no own bin is accumulated from the start of a clear until the first new symbol tag after it ends, with no error counted; the same after ``rst_n``.
+     - ``test=clear_antenna``, ``test=rb_edges``
