@@ -185,7 +185,7 @@ where i x = (-x.im, x.re). With the twiddle index k_m = m j 4^p, the products ar
 
   y = saturate16((P + 2^(14+s)) >> (15+s))
 
-and y_m is written back to X[g + j + m Q]. After pass 4, position digitrev(k) holds bin k of the forward transform X[k] = sum x[n] exp(-2 pi i n k / 1024), scaled by 4^5 / 2^(sum of shifts) relative to the exact DFT. The default schedule (a shift of 2 in every pass) gives the DFT divided by 1,024.
+and y_m is written back to X[g + j + m Q]. After pass 4, position digitrev(k) holds bin k of the forward transform X[k] = sum x[n] exp(-2 pi i n k / 1024), divided by 2^(sum of the five shifts), apart from rounding. The default schedule (a shift of 2 in every pass) gives the DFT divided by 1,024.
 
 The twiddle W(k) = (C(k), S(k)) approximates exp(-2 pi i k / 1024) and is built from a quarter table c[r] = min(32767, floor(32768 cos(2 pi r / 1024) + 0.5)) for r = 0 to 256. With q = k >> 8 and r = k & 255:
 
