@@ -100,7 +100,7 @@ Ports
      - clk (0 to 7), hclk (8)
      - scan chains; ``scan_out`` is low in the RTL and driven by the chains in the netlist
 
-The bus word is described in the specification (own-bin path). Bit 63 is valid. A word with bit 63 low carries no bin. Its other bits have no meaning, and on ``ul_out`` they are undefined, since the bus data stages are clock-gated and hold their last value while no valid word passes.
+The bus word is described in the specification (own-bin path). Bit 63 is valid. A word with bit 63 low carries no bin. Its other bits have no meaning but are passed on unchanged, with the same nine-cycle latency.
 
 Registers
 ---------
