@@ -81,7 +81,7 @@ All integers are two's complement unless marked unsigned. "Round half up" adds h
      - 16-bit I/Q, 1.0 = 32768 (Q1.15)
      - RNE, saturate
    * - subtract products
-     - 18-bit, half-LSB units: (wr br - wi bi + 2^13) >> 14
+     - 18-bit (19-bit datapath), half-LSB units: (wr br - wi bi + 2^13) >> 14
      - round half up
    * - output I/Q
      - 16-bit
@@ -92,7 +92,7 @@ Own-bin path
 
 The bus word carries one bin: I in bits 15:0, Q in 31:16, subcarrier within the RB in 35:32 (0 to 11), RB in 41:36 (0 to 51), symbol in 45:42, antenna in 48:46, reserved bits 62:49 (passed unchanged) and valid in bit 63.
 
-A valid bin is an *own bin* when its antenna field equals the active ANTENNA and the copy is not in bypass. An own bin whose RB field is above 51 or whose subcarrier field is above 11 is passed unchanged and is neither accumulated nor counted.
+A valid bin is an *own bin* when its antenna field equals the active ANTENNA and the copy is not in bypass. An own bin whose RB field is above 51 or whose subcarrier field is above 11 is passed unchanged and is neither accumulated nor counted. It is still an own bin for the close-bin rule of the bin after it.
 
 Every bin, own or not, passes nine register ranks. A bin sampled from ``ul_in`` at rising edge t is driven on ``ul_out`` after edge t+8, so the next copy samples it at edge t+9.
 
@@ -147,7 +147,7 @@ For a cleaned bin with basis bins B0 to B2, weights W0 to W2 and uplink value Y,
 
   p_b.im = (Wb.re Bb.im + Wb.im Bb.re + 2^13) >> 14
 
-which are 18-bit values in half-LSB units (they cannot overflow 18 bits). Then s = 2 Y - (p0 + p1 + p2) and out = saturate16((s + 1) >> 1), separately for I and Q. The tags and reserved bits are unchanged.
+which are products in half-LSB units rounded to 18 bits of precision. They fit 18 bits except in one case, W = B = (-32768, -32768), whose imaginary part is +2^17, so the datapath keeps 19 bits. Then s = 2 Y - (p0 + p1 + p2) and out = saturate16((s + 1) >> 1), separately for I and Q. The tags and reserved bits are unchanged.
 
 The tags and reserved bits of every bin travel in a 64-bit shift register whose ranks are spread across the band.
 
@@ -333,7 +333,7 @@ Register file, clocks and resets
 
 The register file (``ahb_regs``) runs on ``hclk`` and is listed in the interface document. Its configuration crosses to ``clk`` as one bundle by a toggle handshake (``config_cdc``), and STATUS returns by a second one (``status_cdc``). These two handshakes and the two resets are the only crossings.
 
-**Configuration bundle.** The bundle holds BYPASS, ANTENNA, FORGET, LOADING, FFT_SCALE, a CLEAR command and five STATUS clear amounts. A register write, or the end of either reset, marks the bundle dirty. When the handshake is idle and the bundle is dirty, the sender copies it to a hold register, which stays unchanged until the next transfer, and toggles its request. Commands written while a transfer is in flight are ORed into the next bundle (clear amounts are replaced by the newer value), so none is lost. The receiver in the ``clk`` domain copies the hold register to the *pending* configuration when it sees the toggle, ORs the CLEAR command into a pending-clear flag, applies the STATUS clear amounts at once and returns the toggle.
+**Configuration bundle.** The bundle holds BYPASS, ANTENNA, FORGET, LOADING, FFT_SCALE, a CLEAR command and five STATUS clear amounts. A register write, or the end of either reset, marks the bundle dirty. When the handshake is idle and the bundle is dirty, the sender copies it to a hold register, which stays unchanged until the next transfer, and toggles its request. Commands written while a transfer is in flight are ORed into the next bundle, so none is lost. A STATUS write replaces the pending clear amounts of the fields that it touches and leaves the others pending. A CLEAR command that arrives in the cycle in which the pending one is executed stays pending for the next new symbol tag. The receiver in the ``clk`` domain copies the hold register to the *pending* configuration when it sees the toggle, ORs the CLEAR command into a pending-clear flag, applies the STATUS clear amounts at once and returns the toggle.
 
 The pending configuration becomes *active* at the first valid bin of a new symbol tag, that is, a bin whose symbol differs from the last valid bin's, or the first valid bin after ``rst_n``. That bin is decoded with the new configuration. If the pending-clear flag is set or ANTENNA changes, the clear sequence starts there. FFT_SCALE is instead latched from the pending configuration when a transform starts.
 
