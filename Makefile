@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all vectors model-check unit bench signoff-ci early check
+.PHONY: all vectors model-check unit bench bench-selftest xcheck xcheck-bad signoff-ci early check
 
 all: place
 
@@ -18,6 +18,16 @@ unit:
 
 bench:
 	bash tb/run_bench.sh
+
+bench-selftest:
+	bash tb/run_bench.sh --selftest
+
+# four-state run after reset; the bad run holds no reset and must fail
+xcheck:
+	bash tests/xcheck/run.sh
+
+xcheck-bad:
+	bash tests/xcheck/run.sh bad
 
 # function checks of the sign-off command on the sources
 signoff-ci:
