@@ -18,6 +18,7 @@
     "rtl/config_cdc.v",
     "rtl/cross_accum.v",
     "rtl/f24_add.v",
+    "rtl/f24_align.v",
     "rtl/f24_lzc.v",
     "rtl/f24_mul.v",
     "rtl/f24_rcp.v",
