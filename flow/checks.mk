@@ -1,0 +1,147 @@
+CHECKS_DIR = build/checks
+CHECK_CORNERS = SS TT FF
+STA ?= sta
+
+.PHONY: clock-report clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad \
+  compare-instances compare-instances-bad compare-instances-dev-views power-sources power-sources-bad
+
+# the checks read the databases as they stand and build none, so that a check never starts the flow
+
+# clock insertion and skew, one corner a session
+CLOCK_DB ?= $(FLOW_BUILD_DIR)/cts.odb
+CLOCK_SPEF ?=
+
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_report/$$corner.log 2>&1 || status=1; \
+	  grep -h "^PASS\|^FAIL\|^clock\|^clk \|^hclk \|^Error" $(CHECKS_DIR)/clock_report/$$corner.log; \
+	done; exit $$status
+
+# the check must fail on a copy of the tree with one leaf buffer moved to the far corner of the core
+CLOCK_BAD_DB = $(CHECKS_DIR)/clock_report/bad.odb
+
+clock-report-bad:
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@CLOCK_DB=$(CLOCK_DB) BAD_DB=$(CLOCK_BAD_DB) $(OPENROAD) -no_init -exit tests/cases/clock_report/detour.tcl \
+	  > $(CHECKS_DIR)/clock_report/detour.log 2>&1 || { tail -5 $(CHECKS_DIR)/clock_report/detour.log; exit 1; }
+	@grep "^detour" $(CHECKS_DIR)/clock_report/detour.log
+	@CLOCK_DB=$(CLOCK_BAD_DB) CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clock_report/bad_SS.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|^clk \|^hclk \|^Error" $(CHECKS_DIR)/clock_report/bad_SS.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL clk_skew" $(CHECKS_DIR)/clock_report/bad_SS.log; then \
+	    echo "clock-report-bad: the detour was not caught"; exit 1; fi; \
+	  echo "clock-report-bad: the check fails as expected"
+
+# Vt mix of the logic cells
+SLVT_DB ?= $(FLOW_BUILD_DIR)/place.odb
+
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)/slvt_share
+	@SLVT_DB=$(SLVT_DB) $(OPENROAD) -no_init -exit scripts/slvt_share.tcl > $(CHECKS_DIR)/slvt_share/slvt_share.log 2>&1; \
+	  status=$$?; sed -n '/^Vt mix/,$$p' $(CHECKS_DIR)/slvt_share/slvt_share.log; grep "^Error" $(CHECKS_DIR)/slvt_share/slvt_share.log; \
+	  [ $$status -eq 0 ] && grep -q "^PASS slvt_share" $(CHECKS_DIR)/slvt_share/slvt_share.log
+
+# the check must fail on a copy with 40% of the logic cells swapped to SLVT
+SLVT_BAD_DB = $(CHECKS_DIR)/slvt_share/bad.odb
+
+slvt-share-bad:
+	@mkdir -p $(CHECKS_DIR)/slvt_share
+	@SLVT_DB=$(SLVT_DB) BAD_DB=$(SLVT_BAD_DB) $(OPENROAD) -no_init -exit tests/cases/slvt_share/make_bad.tcl \
+	  > $(CHECKS_DIR)/slvt_share/make_bad.log 2>&1 || { tail -5 $(CHECKS_DIR)/slvt_share/make_bad.log; exit 1; }
+	@grep "^make_bad" $(CHECKS_DIR)/slvt_share/make_bad.log
+	@SLVT_DB=$(SLVT_BAD_DB) $(OPENROAD) -no_init -exit scripts/slvt_share.tcl > $(CHECKS_DIR)/slvt_share/bad.log 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL\|^Error" $(CHECKS_DIR)/slvt_share/bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL slvt_share" $(CHECKS_DIR)/slvt_share/bad.log; then \
+	    echo "slvt-share-bad: the SLVT copy was not caught"; exit 1; fi; \
+	  echo "slvt-share-bad: the check fails as expected"
+
+# scan shift through every chain of the stitched netlist, then both resets and one functional check
+SCAN_DB ?= $(FLOW_BUILD_DIR)/place.odb
+SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
+
+scan-shift:
+	@SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan_shift bash scripts/scan_shift/run.sh
+
+# the check must fail on a netlist with two scan inputs of chain 3 swapped, and on that chain alone
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan_shift_bad
+
+scan-shift-bad:
+	@mkdir -p $(SCAN_BAD_DIR)
+	@SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) BAD_NETLIST=$(SCAN_BAD_DIR)/pimc.v \
+	  $(OPENROAD) -no_init -exit tests/cases/scan_shift/break.tcl > $(SCAN_BAD_DIR)/break.log 2>&1 \
+	  || { tail -5 $(SCAN_BAD_DIR)/break.log; exit 1; }
+	@grep "^break" $(SCAN_BAD_DIR)/break.log
+	@SCAN_NETLIST=$(SCAN_BAD_DIR)/pimc.v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(SCAN_BAD_DIR) \
+	  bash scripts/scan_shift/run.sh > $(SCAN_BAD_DIR)/run.log 2>&1; status=$$?; \
+	  grep "^chain\|^FAIL\|^PASS" $(SCAN_BAD_DIR)/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH chain 3 " $(SCAN_BAD_DIR)/run.log \
+	    || grep -q "^MISMATCH chain [0-24-8] " $(SCAN_BAD_DIR)/run.log; then \
+	    echo "scan-shift-bad: the swapped scan inputs were not caught on chain 3 alone"; exit 1; fi; \
+	  echo "scan-shift-bad: the check fails as expected"
+
+# two abutted copies timed on the Liberty views and flat, one corner and one way a session
+VIEWS_DIR ?= $(FLOW_BUILD_DIR)/views
+VIEW_LIB ?= pimc_CORNER.lib
+VIEW_NETLIST ?= final.v
+VIEW_SPEF ?= pimc_CORNER.spef
+COMPARE_DIR = $(CHECKS_DIR)/compare_instances
+COMPARE_LIMIT = 10
+
+compare-instances:
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_LIB=$(VIEW_LIB) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) \
+	  COMPARE_DIR=$(COMPARE_DIR) CORNERS="$(CHECK_CORNERS)" COMPARE_LIMIT=$(COMPARE_LIMIT) bash scripts/compare_instances/run.sh
+
+# the check must fail on a slow view whose clock to ul_out[5] delays are 10% too long
+COMPARE_BAD_DIR = $(COMPARE_DIR)/bad
+
+compare-instances-bad:
+	@mkdir -p $(COMPARE_BAD_DIR)
+	@$(PYTHON) tests/cases/compare_instances/scale_arc.py --lib $(VIEWS_DIR)/$(subst CORNER,SS,$(VIEW_LIB)) \
+	  --pin "ul_out[5]" --factor 1.1 --out $(COMPARE_BAD_DIR)/$(subst CORNER,SS,$(VIEW_LIB))
+	@VIEWS_DIR=$(VIEWS_DIR) MODEL_VIEWS_DIR=$(COMPARE_BAD_DIR) VIEW_LIB=$(VIEW_LIB) VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) COMPARE_DIR=$(COMPARE_BAD_DIR) CORNERS=SS COMPARE_LIMIT=$(COMPARE_LIMIT) \
+	  bash scripts/compare_instances/run.sh > $(COMPARE_BAD_DIR)/run.log 2>&1; status=$$?; \
+	  grep "^SS\|ul_in\[5\]\|^Error" $(COMPARE_BAD_DIR)/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL compare_instances: SS setup through u_east/ul_in\[5\]:" $(COMPARE_BAD_DIR)/run.log \
+	    || ! grep -q "^SS  *setup  *64 " $(COMPARE_BAD_DIR)/run.log; then \
+	    echo "compare-instances-bad: the scaled arc was not caught"; exit 1; fi; \
+	  echo "compare-instances-bad: the check fails as expected"
+
+# Liberty, netlist and estimated parasitics of a placed database, for developing the comparison only
+DEV_VIEW_DB ?= $(FLOW_BUILD_DIR)/place.odb
+DEV_VIEWS_DIR ?= $(CHECKS_DIR)/dev_views
+
+compare-instances-dev-views:
+	@mkdir -p $(DEV_VIEWS_DIR)
+	@for corner in $(CHECK_CORNERS); do \
+	  VIEW_DB=$(DEV_VIEW_DB) CORNER=$$corner VIEW_DIR=$(DEV_VIEWS_DIR) $(OPENROAD) -no_init -exit \
+	    scripts/compare_instances/dev_views.tcl > $(DEV_VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(DEV_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	@echo "development views in $(DEV_VIEWS_DIR): make compare-instances VIEWS_DIR=$(DEV_VIEWS_DIR)"
+
+# feed points of the chip's M8 straps on the block's M7 supply straps, for the IR drop check
+POWER_DB ?= $(FLOW_BUILD_DIR)/place.odb
+CHIP_STRAP_PITCH ?= 20
+CHIP_STRAP_OFFSET ?= 5
+
+power-sources:
+	@$(OPENROAD) -python -no_init -no_splash -exit scripts/power_sources.py --db $(POWER_DB) --out signoff/pimc.power.toml \
+	  --pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSET)
+
+# the script must fail on a copy without the VDD straps on M7
+POWER_BAD_DB = $(CHECKS_DIR)/power_sources/bad.odb
+
+power-sources-bad:
+	@mkdir -p $(CHECKS_DIR)/power_sources
+	@POWER_DB=$(POWER_DB) BAD_DB=$(POWER_BAD_DB) $(OPENROAD) -no_init -exit tests/cases/power_sources/strip_vdd.tcl \
+	  > $(CHECKS_DIR)/power_sources/strip_vdd.log 2>&1 || { tail -5 $(CHECKS_DIR)/power_sources/strip_vdd.log; exit 1; }
+	@grep "^strip_vdd" $(CHECKS_DIR)/power_sources/strip_vdd.log
+	@$(OPENROAD) -python -no_init -no_splash -exit scripts/power_sources.py --db $(POWER_BAD_DB) \
+	  --out $(CHECKS_DIR)/power_sources/bad.toml > $(CHECKS_DIR)/power_sources/bad.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL" $(CHECKS_DIR)/power_sources/bad.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL power_sources: VDD" $(CHECKS_DIR)/power_sources/bad.log; then \
+	    echo "power-sources-bad: the missing VDD straps were not caught"; exit 1; fi; \
+	  echo "power-sources-bad: the script fails as expected"
