@@ -3,9 +3,13 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all vectors model-check unit bench bench-selftest xcheck xcheck-bad signoff-ci early check
+.PHONY: all test vectors model-check unit bench bench-selftest xcheck xcheck-bad signoff-ci early check
 
 all: place
+
+# the test command that CI runs
+test:
+	bash scripts/ci.sh
 
 vectors:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -31,9 +35,11 @@ xcheck-bad:
 
 # function checks of the sign-off command on the sources
 signoff-ci:
-	signoff run signoff/pimc.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 early: build/flow/place_global.odb
-	signoff run signoff/pimc.toml --early build/flow/place_global.odb --out build/signoff/early
+	signoff run signoff/pimc.toml --early build/flow/place_global.odb -j 4 --out build/signoff/early
 
 include flow/flow.mk
+-include flow/backend.mk
+-include flow/checks.mk

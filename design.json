@@ -102,8 +102,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/pimc.func.sdc",
-      "constraints/pimc.shift.sdc"
+      "constraints/pimc.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,359 @@
+source flow/settings.tcl
+source flow/settings_backend.tcl
+source flow/lib.tcl
+source flow/report.tcl
+
+set_thread_count $backend_threads
+read_libraries
+read_db $cts_start
+watch_names
+read_sdc constraints/pimc.func.sdc
+set_parasitic_layers
+set_dont_use $dont_use_place
+unset_dont_use $hold_cells
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc add_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $iterms] / $::dbu}] [expr {$sum_y / [llength $iterms] / $::dbu}]
+}
+
+# register clock pins below a net, through the buffers of the tree
+proc registers_below {net} {
+  set found {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend stack $output
+        }
+      } else {
+        lappend found [pin_name $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# srams off the clock while the tree is built
+set srams [srams]
+foreach inst $srams {
+  [$inst findITerm clk] disconnect
+}
+
+# trunk from the pin to the middle of the band
+set clock_net [$block findNet clk]
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set trunk [add_buffer clk_root $trunk_cell $trunk_x $trunk_root $clock_net clk_trunk]
+set trunk_nets [list $clock_net $trunk]
+
+# regions of the die, and the clock pins in each
+set die [$block getDieArea]
+set region_width [expr {double([$die dx]) / $region_columns}]
+set region_height [expr {double([$die dy]) / $region_rows}]
+proc region_of {iterm} {
+  global region_width region_height region_columns region_rows
+  lassign [$iterm getAvgXY] found x y
+  expr {min(int($y / $region_height), $region_rows - 1) * $region_columns + min(int($x / $region_width), $region_columns - 1)}
+}
+set direct {}
+set region_gates {}
+set region_registers {}
+set region_srams {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $direct_fanout} {
+      lappend direct $iterm
+    } else {
+      dict lappend region_gates [region_of $iterm] $iterm
+    }
+  } else {
+    dict lappend region_registers [region_of $iterm] $iterm
+  }
+}
+foreach inst $srams {
+  dict lappend region_srams [region_of [$inst findITerm clk]] $inst
+}
+
+# halfway up, a bank of repeaters splits the trunk into parallel strands, each ending on a few branch drivers
+# at the band centre, so the branch level costs no stage of its own
+set regions [lsort -integer -unique [concat [dict keys $region_gates] [dict keys $region_registers] [dict keys $region_srams]]]
+set strands {}
+for {set index 0} {$index < ceil(double([llength $direct] + [llength $regions]) / $strand_fanout)} {incr index} {
+  set strand [add_buffer clk_repeater_$index $trunk_cell $trunk_x $trunk_bank $trunk clk_strand_$index]
+  lappend strands $strand
+  lappend trunk_nets $strand
+}
+set branches 0
+proc next_centre {} {
+  global strands branches
+  set net [lindex $strands [expr {$branches % [llength $strands]}]]
+  incr branches
+  return $net
+}
+
+# branch level: a driver at the band centre for each large gate, and one for each region, which feeds the
+# root of the region's free registers and a repeater amid its gates and srams
+# entries are the pins that the balancing may delay, each with the clock pins that it feeds
+set tree_nets {}
+set entries {}
+set index 0
+foreach iterm $direct {
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  $iterm connect [add_buffer clk_branch_$index $branch_cell $trunk_x $band_centre [next_centre] clk_branch_$index]
+  lappend entries $iterm [list net $gated]
+  lappend tree_nets $gated
+  incr index
+}
+foreach region $regions {
+  set gates [expr {[dict exists $region_gates $region] ? [dict get $region_gates $region] : {}}]
+  set registers [expr {[dict exists $region_registers $region] ? [dict get $region_registers $region] : {}}]
+  set points {}
+  foreach iterm $gates {
+    lappend points [lrange [$iterm getAvgXY] 1 2]
+  }
+  foreach inst [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}] {
+    lappend points [lrange [[$inst findITerm clk] getAvgXY] 1 2]
+  }
+  if {[llength $registers]} {
+    set root_point [centroid $registers]
+  }
+  if {![llength $points]} {
+    lappend points [list [expr {[lindex $root_point 0] * $dbu}] [expr {[lindex $root_point 1] * $dbu}]]
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / $dbu}]
+  set branch [add_buffer clk_feed_$region $trunk_cell $trunk_x $band_centre [next_centre] clk_feed_$region]
+  set feed [add_buffer clk_local_$region $branch_cell $x $y $branch clk_local_$region]
+  if {[llength $registers]} {
+    lassign $root_point x y
+    set root [add_buffer clk_region_$region $tree_cell $x $y $branch clk_region_$region]
+    foreach iterm $registers {
+      $iterm connect $root
+    }
+    lappend entries [[$block findInst clk_region_$region] findITerm A] [list net $root]
+    lappend tree_nets $root
+  }
+  foreach iterm $gates {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    $iterm connect $feed
+    lappend entries $iterm [list net $gated]
+    lappend tree_nets $gated
+  }
+  # an sram takes its own buffer beside its clock pin, so its arrival is balanced like a gate's
+  foreach inst [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}] {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set box [$inst getBBox]
+    set outward [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? 1.0 : -1.0}]
+    set name clk_sram_[llength $entries]
+    $pin connect [add_buffer $name $tree_cell [expr {$x / $dbu}] [expr {$y / $dbu + $outward}] $feed $name]
+    lappend entries [[$block findInst $name] findITerm A] [list sram [pin_name $pin]]
+  }
+}
+detailed_placement
+
+# leaf trees below every gate and region root, and the fabric clock's own tree
+set names [list hclk]
+foreach net $tree_nets {
+  lappend names [$net getName]
+}
+clock_tree_synthesis -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -apply_ndr none -clk_nets [join $names " "]
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance the entries: a chain of delay cells ahead of each early gate or region root
+proc set_chain {index iterm feed length} {
+  global chains block delay_cell
+  foreach inst [expr {[dict exists $chains $index] ? [dict get $chains $index] : {}}] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && $output ne $feed} {
+      odb::dbNet_destroy $output
+    }
+  }
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  set net $feed
+  set made {}
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    set net [add_buffer clk_delay_${index}_$stage $delay_cell [expr {$x / $::dbu}] [expr {$y / $::dbu}] $net clk_delay_${index}_$stage]
+    lappend made [$block findInst clk_delay_${index}_$stage]
+  }
+  $iterm connect $net
+  dict set chains $index $made
+}
+
+set groups {}
+set sram_entries {}
+set feeds {}
+set index 0
+foreach {iterm below} $entries {
+  lassign $below kind object
+  if {$kind eq "net"} {
+    dict set groups $index [registers_below $object]
+  } else {
+    dict set groups $index [list $object]
+    dict set sram_entries $index 1
+  }
+  dict set feeds $index [list $iterm [$iterm getNet]]
+  incr index
+}
+set chains {}
+set lengths {}
+set stage_delay 18.0
+for {set round 0} {$round <= $balance_rounds} {incr round} {
+  set latencies [sink_latencies clk slow]
+  set means {}
+  dict for {index pins} $groups {
+    set values {}
+    foreach pin $pins {
+      if {[dict exists $sram_entries $index]} {
+        lappend values [pin_latency $pin slow]
+      } elseif {[dict exists $latencies $pin]} {
+        lappend values [dict get $latencies $pin]
+      }
+    }
+    if {![llength $values]} {
+      flow_error "no latency found below entry $index"
+      set values 0
+    }
+    dict set means $index [mean $values]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  } else {
+    set moved 0.0
+    set added 0
+    dict for {index length} $lengths {
+      set change [expr {$length - [dict get $previous_lengths $index]}]
+      if {$change != 0} {
+        set moved [expr {$moved + abs([dict get $means $index] - [dict get $previous_means $index])}]
+        incr added [expr {abs($change)}]
+      }
+    }
+    if {$added >= 4} {
+      set stage_delay [expr {min(30.0, max(10.0, $moved / $added))}]
+    }
+  }
+  if {$round == 0} {
+    foreach {index value} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
+      puts [format "latest entry %-60s %6.1f ps" [pin_name [lindex [dict get $feeds $index] 0]] $value]
+    }
+  }
+  set values [dict values $means]
+  puts [format "balance round %d: entry means %.1f to %.1f ps, target %.1f, %.1f ps a delay cell" $round \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $stage_delay]
+  if {$round == $balance_rounds} break
+  set previous_means $means
+  set previous_lengths {}
+  set changed 0
+  dict for {index value} $means {
+    set length [expr {[dict exists $lengths $index] ? [dict get $lengths $index] : 0}]
+    dict set previous_lengths $index $length
+    # rounded toward the early side, since the latest entries set the insertion delay
+    set error [expr {$target - $value}]
+    if {abs($error) > $balance_tolerance} {
+      set wanted [expr {max(0, $length + int(floor($error / $stage_delay + 0.3)))}]
+      if {$wanted != $length} {
+        lassign [dict get $feeds $index] iterm feed
+        set_chain $index $iterm $feed $wanted
+        set length $wanted
+        incr changed
+      }
+    }
+    dict set lengths $index $length
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# double width and spacing on the trunk and its strands
+create_ndr -name clock_trunk -width "[dict get $trunk_ndr layers] *[dict get $trunk_ndr width]" \
+  -spacing "[dict get $trunk_ndr layers] *[dict get $trunk_ndr spacing]"
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# the tree as built, at the slow corner
+estimate_parasitics -placement
+dict for {key value} [clock_figures] {
+  puts [format "cts as built %-22s %s" $key $value]
+}
+
+# port budgets follow the tree, then timing repair
+set ::clock_tree_built 1
+read_sdc constraints/pimc.func.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+check_macros
+check_supply_nets
+check_power_grids
+# check_setup goes to a file of its own, beside the placement's
+set report_dir $build_dir/reports/cts_checks
+file mkdir $report_dir
+check_constraints func
+set report_dir $build_dir/reports
+set figures [report_stage cts]
+
+# insertion delay and skew at the slow corner, with the trunk and the srams
+set clock_figures [clock_figures]
+check_clock_budgets $clock_figures
+set handle [open $report_dir/cts.rpt a]
+puts $handle ""
+dict for {key value} $clock_figures {
+  puts $handle [format "%-22s %s" $key $value]
+  puts [format "cts %-22s %s" $key $value]
+}
+foreach pin {clk_root/Y clk_repeater_0/Y clk_branch_0/Y} {
+  puts $handle [format "%-40s %6.1f" "trunk $pin" [pin_latency $pin slow]]
+}
+foreach inst $srams {
+  puts $handle [format "%-40s %6.1f" "sram [$inst getName]" [pin_latency [$inst getName]/clk slow]]
+}
+close $handle
+finish_checks cts
+
+save_stage cts

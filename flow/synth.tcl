@@ -1,0 +1,123 @@
+yosys -import
+source flow/settings.tcl
+
+set rtl_files $::env(RTL_FILES)
+file mkdir $report_dir
+
+foreach lib [concat $synth_libs [list $sram_lib]] {
+  read_liberty -lib $lib
+}
+
+# elaborate with one module per instance
+read_slang --best-effort-hierarchy --top $design {*}$rtl_files
+hierarchy -check -top $design
+
+# keep each top-level instance as a unit and flatten everything below it
+tee -q -o $build_dir/units.txt select -list $design/c:* %M
+set handle [open $build_dir/units.txt]
+set units {}
+foreach line [split [string trim [read $handle]] \n] {
+  if {[string first / $line] < 0 && $line ne ""} {
+    lappend units $line
+  }
+}
+close $handle
+foreach unit $units {
+  setattr -mod -set keep_hierarchy 1 $unit
+}
+flatten
+
+# generic synthesis without the stock adder map
+synth -top $design -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+opt_clean -purge
+
+# name every flop after the net it drives, so scan and constraints find it
+splitnets -driver
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+yosys rename -wire -suffix _reg {t:$_*DLATCH*}
+
+# map flops and logic
+set dont_use_args {}
+foreach pattern $dont_use_synth {
+  lappend dont_use_args -dont_use $pattern
+}
+foreach lib $synth_libs {
+  if {[string match *SEQ* $lib]} {
+    set seq_lib $lib
+  }
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt -fast
+set liberty_args {}
+foreach lib $synth_libs {
+  lappend liberty_args -liberty $lib
+}
+
+# the default script recovers area until the prefix adders ripple again, so map for delay and size to the target
+set abc_script $build_dir/abc.script
+set handle [open $abc_script w]
+foreach line [list strash "&get -n" "&fraig -x" "&put" scorr dc2 strash "dch -f" "map -D $synth_delay_target" topo \
+                "stime -c" "buffer -c" "upsize -c -D $synth_delay_target" "dnsize -c -D $synth_delay_target"] {
+  puts $handle $line
+}
+close $handle
+set handle [open $build_dir/abc.constr w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load"
+close $handle
+abc -script $abc_script -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# ties and port buffers
+setundef -zero
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+splitnets
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# cells by unit, before the units are flattened
+tee -q -o $report_dir/synth_stat.txt stat -top $design {*}$liberty_args -liberty $sram_lib
+set handle [open $report_dir/synth_stat.txt]
+set text [read $handle]
+close $handle
+set counts {}
+set areas {}
+set module ""
+foreach line [split $text \n] {
+  if {[regexp {^=== (\S+) ===} $line -> module]} continue
+  if {[string match "=== design hierarchy ===*" $line]} {
+    set module ""
+  }
+  if {$module ne "" && [regexp {^\s+(\d+)\s+\S+\s+cells$} $line -> count]} {
+    dict set counts $module $count
+  }
+  if {[regexp {Chip area for module '\\?([^']+)': ([0-9.]+)} $line -> name area]} {
+    dict set areas $name $area
+  }
+}
+set handle [open $report_dir/synth_units.rpt w]
+puts $handle [format "%-40s %8s %12s" unit cells area_um2]
+set total 0
+foreach module [concat [lsort $units] [list $design]] {
+  set count [expr {[dict exists $counts $module] ? [dict get $counts $module] : 0}]
+  set area [expr {[dict exists $areas $module] ? [dict get $areas $module] : 0}]
+  set name [expr {$module eq $design ? "(top level)" : [regsub {^[^$]*\$} $module ""]}]
+  set type [lindex [split $module \$] 0]
+  puts $handle [format "%-40s %8d %12.1f  %s" $name $count $area $type]
+  incr total $count
+}
+puts $handle [format "%-40s %8d" total $total]
+close $handle
+
+# flat netlist
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -q -o $report_dir/synth_cells.rpt stat {*}$liberty_args -liberty $sram_lib
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v.tmp
+file rename -force $build_dir/synth.v.tmp $build_dir/synth.v
