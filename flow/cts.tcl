@@ -117,7 +117,7 @@ for {set index 0} {$index < ceil(double([llength $direct] + [llength $regions]) 
   lappend trunk_nets $strand
 }
 set branches 0
-proc next_centre {} {
+proc next_strand {} {
   global strands branches
   set net [lindex $strands [expr {$branches % [llength $strands]}]]
   incr branches
@@ -132,7 +132,7 @@ set entries {}
 set index 0
 foreach iterm $direct {
   set gated [[[$iterm getInst] findITerm GCLK] getNet]
-  $iterm connect [add_buffer clk_branch_$index $branch_cell $trunk_x $band_centre [next_centre] clk_branch_$index]
+  $iterm connect [add_buffer clk_branch_$index $branch_cell $trunk_x $band_centre [next_strand] clk_branch_$index]
   lappend entries $iterm [list net $gated]
   lappend tree_nets $gated
   incr index
@@ -147,18 +147,14 @@ foreach region $regions {
   foreach inst [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}] {
     lappend points [lrange [[$inst findITerm clk] getAvgXY] 1 2]
   }
-  if {[llength $registers]} {
-    set root_point [centroid $registers]
+  set branch [add_buffer clk_feed_$region $trunk_cell $trunk_x $band_centre [next_strand] clk_feed_$region]
+  if {[llength $points]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / $dbu}]
+    set feed [add_buffer clk_local_$region $branch_cell $x $y $branch clk_local_$region]
   }
-  if {![llength $points]} {
-    lappend points [list [expr {[lindex $root_point 0] * $dbu}] [expr {[lindex $root_point 1] * $dbu}]]
-  }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] / $dbu}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / $dbu}]
-  set branch [add_buffer clk_feed_$region $trunk_cell $trunk_x $band_centre [next_centre] clk_feed_$region]
-  set feed [add_buffer clk_local_$region $branch_cell $x $y $branch clk_local_$region]
   if {[llength $registers]} {
-    lassign $root_point x y
+    lassign [centroid $registers] x y
     set root [add_buffer clk_region_$region $tree_cell $x $y $branch clk_region_$region]
     foreach iterm $registers {
       $iterm connect $root
@@ -257,6 +253,9 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
   }
   if {$round == 0} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
+    foreach {index value} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
+      puts [format "latest entry %-60s %6.1f ps" [pin_name [lindex [dict get $feeds $index] 0]] $value]
+    }
   } else {
     set moved 0.0
     set added 0
@@ -269,11 +268,6 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     }
     if {$added >= 4} {
       set stage_delay [expr {min(30.0, max(10.0, $moved / $added))}]
-    }
-  }
-  if {$round == 0} {
-    foreach {index value} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
-      puts [format "latest entry %-60s %6.1f ps" [pin_name [lindex [dict get $feeds $index] 0]] $value]
     }
   }
   set values [dict values $means]

@@ -51,9 +51,13 @@ if ! "$python" model/gen_cases.py --out "$out/cases" > "$out/gen_cases.log" 2>&1
 fi
 cat "$out/gen_cases.log"
 [ -d "$reference" ] || { echo "MODEL FAIL: $reference missing"; exit 1; }
-if ! diff -rq "$reference" "$out/cases"; then
-  echo "MODEL FAIL: $reference differs from model/gen_cases.py output"
-  exit 1
-fi
+# other checks keep their own inputs beside the model's cases, so only the generated folders are compared
+for case_dir in "$out"/cases/*/; do
+  name=$(basename "$case_dir")
+  if ! diff -rq "$reference/$name" "$case_dir"; then
+    echo "MODEL FAIL: $reference/$name differs from model/gen_cases.py output"
+    exit 1
+  fi
+done
 
 echo "MODEL PASS"
