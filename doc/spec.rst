@@ -34,7 +34,7 @@ Overview
    * - wrappers
      - ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, and the Booth multipliers ``booth_mul`` and ``booth_dot2``
 
-``NUM_BRANCHES`` (2 or 3) sets the number of basis branches. The default and the built value is 3. With 2, branch 2's three SRAMs, its capture and its spectrum reads are left out and the solve shrinks to 2x2. The choice is recorded with the first synthesis in the run records.
+``NUM_BRANCHES`` (2 or 3) sets the number of basis branches. The default and the built value is 3. With 2, branch 2's three SRAMs, its capture and its spectrum reads are left out and the solve shrinks to 2x2. The first synthesis gave about 73,000 cells and 10,200 um2 of cells with three branches: more cells than the planned 52,000, because the Booth multipliers map to many small cells, but less area than the planned 12,000 um2. Since the floorplan and utilization follow area, three branches come nearest the plan and the value is fixed at 3 (run record R01).
 
 Number formats
 --------------

@@ -75,8 +75,7 @@ check_supply_nets
 
 # detailed routing
 set_thread_count $route_threads
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set_thread_count $backend_threads
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {

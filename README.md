@@ -30,6 +30,15 @@ Closed: the specification, interface and design review; the bit-exact reference 
 
 Open: clock tree, routing, fill and GDS; the hand-off views; the full sign-off run in both modes; IR drop; the scan shift simulation and the two-instance comparison on the final netlist; RTL freeze and the final outline. The items are listed in `signoff/pending`.
 
+## Known weaknesses
+
+- Setup slack after placement is only +2.3 ps with ideal clocks, on the solver's adder and reciprocal, the accumulator's update lanes and the FFT twiddle products, so the clock tree will reopen these paths.
+- An early IR estimate on the placed grid, at a pessimistic 0.2 input activity, gave 6.8% drop (3.7% with M5 straps at half pitch), against 3%. The workload's power has not been used yet.
+- Five mutants survive the bench (the bars pass): the solver's grant test in its busy logic, a bit of the solver's trailing-zero count, the compute reset of a capture unit taken through the configuration handshake, and two clock-gate enables that only save power. The first three need better tests.
+- The reset runs observe the applied configuration only through BYPASS and ANTENNA (STALE counts); FORGET, LOADING and FFT_SCALE after a reset are checked by read-back only.
+- The two-instance comparison on development views found the Liberty hold arcs optimistic by up to 26 ps, because the written clock-to-output tables carry the late arrival; the hand-off views must be written differently before that check can pass.
+- The back-end stages (clock tree, routing, GDS, views) track their inputs by date, not by content, unlike the stages through placement.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs the design off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). The reference model uses the Python standard library only.
