@@ -83,3 +83,14 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 11,573
      - 56.3%
      - ``r04_r05_delay_mapping.rst``
+   * - R07
+     - clock tree and global route, on the R03 placement (development)
+     - -162.9
+     - -7,191
+     - -6.2
+     - 0
+     - not routed
+     - 89,320
+     - 12,599
+     - 58.6%
+     - ``r07_backend_development.rst``
