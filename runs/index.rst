@@ -84,12 +84,12 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 56.3%
      - ``r04_r05_delay_mapping.rst``
    * - R07
-     - clock tree and global route, on the R03 placement (development)
+     - clock tree, global and detailed route, on the R03 placement (development)
      - -162.9
      - -7,191
      - -6.2
      - 0
-     - not routed
+     - 38 (router)
      - 89,320
      - 12,599
      - 58.6%

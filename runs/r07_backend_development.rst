@@ -27,6 +27,6 @@ The designed tree (root buffer at the south clock pin, trunk north on M5, SRAM c
      - 58.5%
      - 58.6%
 
-The worst path is again the solver adder's leading-zero stage (``u_solver.u_add.swap_1_reg`` to ``lead_2``), which the R05 mapping had brought to zero slack before the tree. The tree and repair add about 9,700 buffers and 2.3 points of utilization. Detailed routing of this database was started and was still reducing its last violations (18 to 27 per iteration) when this record was written; its DRC count is not known.
+The worst path is again the solver adder's leading-zero stage (``u_solver.u_add.swap_1_reg`` to ``lead_2``), which the R05 mapping had brought to zero slack before the tree. The tree and repair add about 9,700 buffers and 2.3 points of utilization. Detailed routing of this database (8 threads, about 80 minutes) ended its iterations with 38 router violations and 641,561 um of signal wire; the routed database and its violation list had not been written out and read when this record was written.
 
 Not done from this run: fill, GDS, views, the full sign-off run.
