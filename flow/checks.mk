@@ -13,11 +13,11 @@ CLOCK_SPEF ?=
 
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock_report
-	@status=0; for corner in $(CHECK_CORNERS); do \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
-	    > $(CHECKS_DIR)/clock_report/$$corner.log 2>&1 || status=1; \
-	  grep -h "^PASS\|^FAIL\|^clock\|^clk \|^hclk \|^Error" $(CHECKS_DIR)/clock_report/$$corner.log; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner MODE=$$mode $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_report/$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -h "^PASS\|^FAIL\|^clock\|^clk \|^hclk \|^Error" $(CHECKS_DIR)/clock_report/$${corner}_$$mode.log; \
+	done; done; exit $$status
 
 # the check must fail on a copy of the tree with one leaf buffer moved to the far corner of the core
 CLOCK_BAD_DB = $(CHECKS_DIR)/clock_report/bad.odb
@@ -30,7 +30,8 @@ clock-report-bad:
 	@CLOCK_DB=$(CLOCK_BAD_DB) CORNER=SS $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
 	  > $(CHECKS_DIR)/clock_report/bad_SS.log 2>&1; status=$$?; \
 	  grep "^PASS\|^FAIL\|^clk \|^hclk \|^Error" $(CHECKS_DIR)/clock_report/bad_SS.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "^FAIL clk_skew" $(CHECKS_DIR)/clock_report/bad_SS.log; then \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL clk_skew" $(CHECKS_DIR)/clock_report/bad_SS.log \
+	    || ! grep -q "^FAIL clock_pin_slew" $(CHECKS_DIR)/clock_report/bad_SS.log; then \
 	    echo "clock-report-bad: the detour was not caught"; exit 1; fi; \
 	  echo "clock-report-bad: the check fails as expected"
 

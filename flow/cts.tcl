@@ -152,6 +152,15 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# far leaves split until every clock pin meets the slew bound
+for {set round 1} {$round <= $clock_split_rounds} {incr round} {
+  set split [split_slow_clock_nets $clock_slew_bound]
+  puts "clock split round $round: $split nets split"
+  if {!$split} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # balance the entries on the placement's parasitics, then bring early port registers to the mean
 balance_clock {} {detailed_placement; estimate_parasitics -placement}
 set late_ports [align_port_registers $port_tolerance 2 {detailed_placement; estimate_parasitics -placement}]
@@ -192,7 +201,7 @@ set figures [report_stage cts]
 
 # insertion delay and skew at the slow corner, with the trunk and the srams
 set clock_figures [clock_figures]
-check_clock_budgets $clock_figures
+check_clock_budgets $clock_figures $clock_slew_bound
 set handle [open $report_dir/cts.rpt a]
 puts $handle ""
 dict for {key value} $clock_figures {

@@ -6,10 +6,7 @@ source flow/report.tcl
 # ECO on the routed database: timing on the extracted parasitics of the route stage, then rounds of clock
 # balancing, setup and hold repair, each placed among locked cells and routed incrementally, until the slow
 # corner's setup, the fast corner's hold and the clock skew are met or the rounds run out
-open_backend $build_dir/route.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+open_backend $build_dir/route.odb $build_dir/route.spef
 set block [ord::get_db_block]
 
 proc eco_state {} {
@@ -28,15 +25,19 @@ proc eco_state {} {
   dict set clock hold_wns_fast_ps [slack_ps fast min]
   dict set clock hold_wns_slow_ps [slack_ps slow min]
   dict set clock setup_wns_fast_ps [slack_ps fast max]
+  dict set clock max_slew_violations [sta::max_slew_violation_count]
+  dict set clock max_capacitance_violations [sta::max_capacitance_violation_count]
+  dict set clock max_fanout_violations [sta::max_fanout_violation_count]
   return $clock
 }
 
 proc eco_needed {state} {
-  global skew_budget
+  global skew_budget eco_setup_margin
   expr {[dict get $state clk_skew_slow_ps] > $skew_budget || [dict get $state early_ports] > 0
-        || [dict get $state setup_wns_slow_ps] < 0
+        || [dict get $state setup_wns_slow_ps] < $eco_setup_margin
         || [dict get $state hold_wns_fast_ps] < 0 || [dict get $state hold_wns_slow_ps] < 0
-        || [dict get $state setup_wns_fast_ps] < 0}
+        || [dict get $state setup_wns_fast_ps] < 0 || [dict get $state max_slew_violations] > 0
+        || [dict get $state max_capacitance_violations] > 0 || [dict get $state max_fanout_violations] > 0}
 }
 
 set state [eco_state]
@@ -63,10 +64,12 @@ while {$round < $eco_rounds && [eco_needed $state]} {
   if {[dict get $state early_ports] > 0} {
     align_port_registers $port_tolerance 1 {}
   }
-  if {[dict get $state setup_wns_slow_ps] < 0} {
+  if {[dict get $state setup_wns_slow_ps] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
   }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
+  # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
+  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 
   # only new and resized cells move: every other cell is locked while they are legalized
   set locked {}
@@ -151,14 +154,19 @@ file rename -force $build_dir/eco_round.odb $build_dir/eco.odb
 
 set figures [without_fill [design_figures]]
 dict set figures eco_rounds $round
+foreach key {max_slew_violations max_capacitance_violations max_fanout_violations} {
+  dict set figures $key [dict get $state $key]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
 report_routed eco [dict merge $figures [clock_figures]]
 set handle [open $report_dir/eco.rpt a]
-puts $handle "\nround  setup_slow  hold_fast  hold_slow  setup_fast  clk_skew  clk_insertion (ps)"
+puts $handle "\nround  setup_slow  hold_fast  hold_slow  setup_fast  clk_skew  clk_insertion  clk_pin_slew (ps)  slew  cap"
 foreach entry $history {
   lassign $entry index values
-  puts $handle [format "%5d %11s %10s %10s %11s %9s %14s" $index [dict get $values setup_wns_slow_ps] \
+  puts $handle [format "%5d %11s %10s %10s %11s %9s %14s %18s %5s %4s" $index [dict get $values setup_wns_slow_ps] \
     [dict get $values hold_wns_fast_ps] [dict get $values hold_wns_slow_ps] [dict get $values setup_wns_fast_ps] \
-    [dict get $values clk_skew_slow_ps] [dict get $values clk_insertion_slow_ps]]
+    [dict get $values clk_skew_slow_ps] [dict get $values clk_insertion_slow_ps] [dict get $values clk_pin_slew_ps] \
+    [dict get $values max_slew_violations] [dict get $values max_capacitance_violations]]
 }
 close $handle
 finish_checks eco

@@ -3,7 +3,7 @@ source flow/settings_backend.tcl
 source flow/lib.tcl
 source flow/report.tcl
 
-open_backend $build_dir/eco.odb
+open_backend $build_dir/eco.odb $build_dir/eco.spef
 
 # final database, DEF and netlist, all before extraction, which drops the router's patches
 save_stage final

@@ -20,8 +20,13 @@ set trunk_root 1.08
 set trunk_bank 68.58
 set band_centre 136.08
 set strand_fanout 8
-set cluster_size 20
-set cluster_diameter 30
+set cluster_size 16
+set cluster_diameter 25
+# clock-pin slew on the placement's parasitics, held below the sign-off's 60 ps with room for the routed wires,
+# which read up to 20% slower on the worst leaves than the estimate did
+set clock_slew_bound 45
+set clock_slew_limit 60
+set clock_split_rounds 3
 # a gate whose own tree is this large gets a branch driver of its own, every other gate, free register and
 # sram of a region shares one
 set direct_fanout 60
@@ -36,7 +41,7 @@ set skew_budget 80
 set trunk_ndr {spacing 2 layers M4:M7}
 
 # repair after the tree, margins in ps
-set cts_setup_margin 0
+set cts_setup_margin 20
 set cts_hold_margin 15
 set cts_buffer_percent 20
 
@@ -58,15 +63,16 @@ set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} {
   set route_threads $::env(ROUTE_THREADS)
 }
-set route_setup_margin 0
+set route_setup_margin 15
 set route_hold_margin 10
 # ECO rounds on the routed database, margins in ps
 set eco_rounds 3
 if {[info exists ::env(ECO_ROUNDS)]} {
   set eco_rounds $::env(ECO_ROUNDS)
 }
-set eco_setup_margin 0
+set eco_setup_margin 10
 set eco_hold_margin 5
+set eco_slew_margin 10
 set fill_cells {}
 foreach vt {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -74,19 +80,42 @@ foreach vt {L SL} {
   }
 }
 
-# a saved stage after the tree: both corners, propagated clocks and the port budgets that follow them
-proc open_backend {database} {
+# a saved stage after the tree: both corners, propagated clocks and the port budgets that follow them; the SDC is
+# read once the parasitics are in place, because the reference pin of the port budgets is chosen as it is read, and
+# one chosen on a design without wires stood 34 ps from the fast corner's mean arrival once routed
+proc open_backend {database {parasitics placement}} {
   global backend_threads dont_use_place hold_cells report_dir
   file mkdir $report_dir
   set_thread_count $backend_threads
   read_libraries
   read_db $database
   watch_names
+  set_parasitic_layers
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $parasitics
+    }
+  }
   set ::clock_tree_built 1
   read_sdc constraints/pimc.func.sdc
-  set_parasitic_layers
   set_dont_use $dont_use_place
   unset_dont_use $hold_cells
+  report_reference_pins
+}
+
+# each port budget's reference pin against the mean clock arrival at both corners, in ps
+proc report_reference_pins {} {
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    lassign [::clock_arrival::measure $clock] name pins means
+    set rising [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    foreach corner {slow fast} {
+      set offset [expr {([dict get $rising $corner] - [dict get $means $corner]) * 1e12}]
+      puts [format "port budgets %s at %s: reference %s, %.1f ps from the mean" $clock $corner $label $offset]
+    }
+  }
 }
 
 # the placement's stage report on the parasitics already in place, with the stage's own figures added
@@ -159,10 +188,22 @@ proc clock_figures {} {
     dict set figures ${clock}_mean_latency_slow_ps [format %.1f [mean $values]]
     dict set figures ${clock}_skew_slow_ps [format %.1f [expr {[lindex $values end] - [lindex $values 0]}]]
   }
+  set slews [dict values [clock_pin_slews]]
+  dict set figures clk_pin_slew_ps [format %.1f [tcl::mathfunc::max {*}$slews]]
+  dict set figures clk_pins_over_slew [llength [lmap slew $slews {expr {$slew > $::clock_slew_limit ? 1 : [continue]}}]]
   return $figures
 }
 
-proc check_clock_budgets {figures} {
+# worst slew at each register and sram clock pin over the loaded corners, in ps
+proc clock_pin_slews {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    dict set found $pin [get_property $pin slew_max]
+  }
+  return $found
+}
+
+proc check_clock_budgets {figures {slew_bound ""}} {
   global insertion_budget skew_budget
   if {![dict exists $figures clk_insertion_slow_ps]} {
     flow_error "no clock latency was measured"
@@ -174,7 +215,71 @@ proc check_clock_budgets {figures} {
   if {[dict get $figures clk_skew_slow_ps] > $skew_budget} {
     flow_error "clk skew at the slow corner is [dict get $figures clk_skew_slow_ps] ps, above $skew_budget"
   }
+  if {$slew_bound ne "" && [dict get $figures clk_pin_slew_ps] > $slew_bound} {
+    flow_error "the worst clock-pin slew is [dict get $figures clk_pin_slew_ps] ps, above $slew_bound"
+  }
 }
+
+# a clock net with a clock pin slower than the bound is split in two along its wider side, and the far half gets a
+# copy of the driver at its centre, so every sink keeps the same number of stages
+proc split_slow_clock_nets {bound} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set slow {}
+  dict for {pin slew} [clock_pin_slews] {
+    if {$slew > $bound} {
+      dict set slow [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+  }
+  set split 0
+  foreach name [dict keys $slow] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "clock net $name is too slow and its driver is no buffer"
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] < 2} {
+      puts "clock net $name is too slow with one load"
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set centres [lmap group $halves {
+      list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / $dbu}] \
+        [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / $dbu}]
+    }]
+    set inst [$driver getInst]
+    lassign [lindex $centres 0] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    while {[$block findInst clk_split_$::clock_splits] ne "NULL"} {
+      incr ::clock_splits
+    }
+    lassign [lindex $centres 1] x y
+    set copy [add_buffer clk_split_$::clock_splits [[$inst getMaster] getName] $x $y \
+      [[$inst findITerm A] getNet] clk_split_$::clock_splits]
+    foreach load [lindex $halves 1] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    incr split
+  }
+  return $split
+}
+set clock_splits 0
 
 # extraction with the platform's rules, one set for every corner, annotated to each corner on its own; it runs in a
 # session of its own on the saved database, because extract_parasitics drops the router's patches from the design

@@ -5,8 +5,10 @@ set_thread_count 2
 
 set database $::env(CLOCK_DB)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set insertion_limit 350
 set skew_limit 80
+set slew_limit 60
 set failures 0
 
 proc verdict {name ok detail} {
@@ -32,7 +34,7 @@ foreach lib [concat [corner_libs $vt_flavours $corner] [list $sram_lib]] {
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/pimc.func.sdc
+read_sdc constraints/pimc.$mode.sdc
 set_parasitic_layers
 
 # given parasitics, or a routed clock extracted and a placed one estimated
@@ -92,7 +94,7 @@ proc print_row {label sinks source} {
   return [list $high [expr {$high - $low}]]
 }
 
-puts "\nclock report at $corner, $database, parasitics $parasitics, no derates"
+puts "\nclock report at $corner in $mode, $database, parasitics $parasitics, no derates"
 puts [format "%-10s %7s %9s %9s %9s %9s  %s" clock sinks min_ps mean_ps max_ps skew_ps "latest sink"]
 set figures {}
 foreach clock {clk hclk} {
@@ -129,6 +131,25 @@ foreach clock {clk hclk} {
   }
 }
 puts ""
+
+# slew at every register and sram clock pin, held at every corner and mode
+set worst 0.0
+set worst_pin ""
+set over 0
+set pins 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  incr pins
+  if {$slew > $slew_limit} {
+    incr over
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+verdict clock_pin_slew [expr {$pins > 0 && $over == 0}] \
+  [format "worst %.1f ps at %s, %d of %d pins over %d ps, at %s in %s" $worst $worst_pin $over $pins $slew_limit $corner $mode]
 
 # limits hold at the slow corner
 if {$corner eq "SS" && [dict exists $figures clk]} {

@@ -88,3 +88,8 @@ max = 9
 [[goal]]
 figure = "bench_fft_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+min = 46290
+max = 46300
