@@ -27,7 +27,6 @@ proc eco_state {} {
   dict set clock setup_wns_fast_ps [slack_ps fast max]
   dict set clock max_slew_violations [sta::max_slew_violation_count]
   dict set clock max_capacitance_violations [sta::max_capacitance_violation_count]
-  dict set clock max_fanout_violations [sta::max_fanout_violation_count]
   return $clock
 }
 
@@ -37,7 +36,7 @@ proc eco_needed {state} {
         || [dict get $state setup_wns_slow_ps] < $eco_setup_margin
         || [dict get $state hold_wns_fast_ps] < 0 || [dict get $state hold_wns_slow_ps] < 0
         || [dict get $state setup_wns_fast_ps] < 0 || [dict get $state max_slew_violations] > 0
-        || [dict get $state max_capacitance_violations] > 0 || [dict get $state max_fanout_violations] > 0}
+        || [dict get $state max_capacitance_violations] > 0}
 }
 
 set state [eco_state]
@@ -154,10 +153,11 @@ file rename -force $build_dir/eco_round.odb $build_dir/eco.odb
 
 set figures [without_fill [design_figures]]
 dict set figures eco_rounds $round
-foreach key {max_slew_violations max_capacitance_violations max_fanout_violations} {
+foreach key {max_slew_violations max_capacitance_violations} {
   dict set figures $key [dict get $state $key]
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+# neither the Liberty views nor the SDC limit fanout, and the timer's fanout check crashes without a limit
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
 report_routed eco [dict merge $figures [clock_figures]]
 set handle [open $report_dir/eco.rpt a]
 puts $handle "\nround  setup_slow  hold_fast  hold_slow  setup_fast  clk_skew  clk_insertion  clk_pin_slew (ps)  slew  cap"
