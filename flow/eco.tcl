@@ -67,7 +67,10 @@ while {$round < $eco_rounds && [eco_needed $state]} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
   }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
-  # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
+  # the round's own edits can break slew and capacitance limits, and nothing after it repairs them; the repair
+  # judges them on the placement's parasitics, since it cannot build trees from the routed nets' incremental guides
+  # (RSZ-0074), and the round's extraction times them again
+  estimate_parasitics -placement
   repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 
   # only new and resized cells move: every other cell is locked while they are legalized
