@@ -39,6 +39,19 @@ proc eco_needed {state} {
         || [dict get $state max_capacitance_violations] > 0}
 }
 
+# a repair that cannot build a net's tree from the incremental guides (RSZ-0074) runs again on the placement's
+# parasitics for the rest of the round, and the round's extraction times its result
+proc eco_repair {args} {
+  if {[catch {{*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: $message, the repair runs again on the placement's parasitics"
+    estimate_parasitics -placement
+    {*}$args
+  }
+}
+
 set state [eco_state]
 dict for {key value} $state {
   puts [format "eco before %-26s %s" $key $value]
@@ -64,14 +77,11 @@ while {$round < $eco_rounds && [eco_needed $state]} {
     align_port_registers $port_tolerance 1 {}
   }
   if {[dict get $state setup_wns_slow_ps] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+    eco_repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
-  # the round's own edits can break slew and capacitance limits, and nothing after it repairs them; the repair
-  # judges them on the placement's parasitics, since it cannot build trees from the routed nets' incremental guides
-  # (RSZ-0074), and the round's extraction times them again
-  estimate_parasitics -placement
-  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+  eco_repair repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
+  # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
+  eco_repair repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 
   # only new and resized cells move: every other cell is locked while they are legalized
   set locked {}
