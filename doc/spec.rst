@@ -34,7 +34,9 @@ Overview
    * - wrappers
      - ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, and the Booth multipliers ``booth_mul`` and ``booth_dot2``
 
-``NUM_BRANCHES`` (2 or 3) sets the number of basis branches. The default and the built value is 3. With 2, branch 2's three SRAMs, its capture and its spectrum reads are left out and the solve shrinks to 2x2. The first synthesis gave about 73,000 cells and 10,200 um2 of cells with three branches: more cells than the planned 52,000, because the Booth multipliers map to many small cells, but less area than the planned 12,000 um2. Since the floorplan and utilization follow area, three branches come nearest the plan and the value is fixed at 3 (run record R01).
+``NUM_BRANCHES`` (2 or 3) sets the number of basis branches. The default and the built value is 3. With 2, branch 2's three SRAMs, its capture and its spectrum reads are left out and the solve shrinks to 2x2. The first synthesis gave about 73,000 cells and 10,200 um2 of cells with three branches. The plan had put the design at 52,000 cells and 12,000 um2. The cell count is higher because the Booth multipliers and their compressor trees map to many small ASAP7 cells, while the area is lower. Since the floorplan and utilization follow area, three branches come nearest the plan and the value is fixed at 3 (run record R01).
+
+The planned cell count is therefore corrected to the measured one, with every unit at its planned function: 85,358 cells after placement and repair of the frozen netlist (run R06), of which 9,413 are flops. The clock tree, hold repair and the ECO rounds add about 9,000 more. Nothing was added or removed to move the count toward the first plan.
 
 Number formats
 --------------

@@ -20,7 +20,7 @@ route: $(FLOW_BUILD_DIR)/route.odb
 eco: $(FLOW_BUILD_DIR)/eco.odb
 finish: $(FLOW_BUILD_DIR)/final.odb
 gds: $(FLOW_BUILD_DIR)/final.gds
-views: $(VIEW_DIR)/pimc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pimc_$(corner).lib)
+views: $(VIEW_DIR)/pimc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pimc_$(corner).lib $(VIEW_DIR)/pimc_$(corner)_early.lib)
 backend: gds views
 
 # each stage's stamp holds the digest of its scripts and of the stamp before it, so a stage is redone when the
@@ -61,7 +61,7 @@ $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco.hash
 
 # final database, DEF and netlist
 $(FLOW_BUILD_DIR)/final.hash: $(FLOW_BUILD_DIR)/eco.odb FORCE
-	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/eco.hash flow/finish.tcl $(BACKEND_COMMON)
+	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/eco.hash flow/finish.tcl flow/port_hold.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD_DIR)/final.odb: $(FLOW_BUILD_DIR)/final.hash
 	$(call openroad_run,final,flow/finish.tcl)
@@ -85,6 +85,10 @@ $(VIEW_DIR)/pimc.lef: $(FLOW_BUILD_DIR)/views.hash
 
 $(VIEW_DIR)/pimc_%.lib: $(FLOW_BUILD_DIR)/views.hash
 	$(call openroad_run,views_$*,flow/views.tcl,VIEW=$*)
+
+# a corner's session writes its early model before its late one, and the shorter stem picks this rule for it
+$(VIEW_DIR)/pimc_%_early.lib: $(VIEW_DIR)/pimc_%.lib
+	@test -f $@ || { echo "views: the $* session left no $@, remove $< to run it again"; exit 1; }
 
 # each check of these stages must stop a design damaged in its own way: a late clock gate, layers squeezed until
 # global routing overflows, a final database without detailed routes, and a DEF streamed from another folder

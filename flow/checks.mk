@@ -2,8 +2,9 @@ CHECKS_DIR = build/checks
 CHECK_CORNERS = SS TT FF
 STA ?= sta
 
-.PHONY: clock-report clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad \
-  compare-instances compare-instances-bad compare-instances-dev-views power-sources power-sources-bad
+.PHONY: clock-report clock-report-bad slvt-share slvt-share-bad scan-shift scan-shift-bad scan-shift-mission-bad \
+  compare-instances compare-instances-bad compare-instances-early-model-bad compare-instances-dev-views \
+  power-sources power-sources-bad
 
 # the checks read the databases as they stand and build none, so that a check never starts the flow
 
@@ -58,15 +59,17 @@ slvt-share-bad:
 	    echo "slvt-share-bad: the SLVT copy was not caught"; exit 1; fi; \
 	  echo "slvt-share-bad: the check fails as expected"
 
-# scan shift through every chain of the stitched netlist, then both resets and one functional check
+# scan shift through every chain of the stitched netlist, then both resets, bypass words, a register read and one
+# symbol of a model case in mission mode
 SCAN_DB ?= $(FLOW_BUILD_DIR)/place.odb
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
 
 scan-shift:
-	@SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(CHECKS_DIR)/scan_shift bash scripts/scan_shift/run.sh
+	@SCAN_DB=$(SCAN_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(SCAN_DIR) bash scripts/scan_shift/run.sh
 
 # the check must fail on a netlist with two scan inputs of chain 3 swapped, and on that chain alone
-SCAN_BAD_DIR = $(CHECKS_DIR)/scan_shift_bad
+SCAN_BAD_DIR = $(SCAN_DIR)/bad
 
 scan-shift-bad:
 	@mkdir -p $(SCAN_BAD_DIR)
@@ -82,33 +85,83 @@ scan-shift-bad:
 	    echo "scan-shift-bad: the swapped scan inputs were not caught on chain 3 alone"; exit 1; fi; \
 	  echo "scan-shift-bad: the check fails as expected"
 
+# the check must fail on a netlist with two product bits of the subtract unit swapped at their D inputs, through the
+# symbol alone, since the shift, the bypass words and the register read do not use them
+SCAN_MISSION_BAD_DIR = $(SCAN_DIR)/mission_bad
+
+scan-shift-mission-bad:
+	@mkdir -p $(SCAN_MISSION_BAD_DIR)
+	@SCAN_DB=$(SCAN_DB) BAD_NETLIST=$(SCAN_MISSION_BAD_DIR)/pimc.v \
+	  $(OPENROAD) -no_init -exit tests/cases/scan_shift/mission_fault.tcl > $(SCAN_MISSION_BAD_DIR)/mission_fault.log 2>&1 \
+	  || { tail -5 $(SCAN_MISSION_BAD_DIR)/mission_fault.log; exit 1; }
+	@grep "^mission_fault" $(SCAN_MISSION_BAD_DIR)/mission_fault.log
+	@SCAN_NETLIST=$(SCAN_MISSION_BAD_DIR)/pimc.v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(SCAN_MISSION_BAD_DIR) \
+	  bash scripts/scan_shift/run.sh > $(SCAN_MISSION_BAD_DIR)/run.log 2>&1; status=$$?; \
+	  grep "^bus:\|^ahb:\|^symbol:\|^FAIL\|^PASS" $(SCAN_MISSION_BAD_DIR)/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^MISMATCH ul_out " $(SCAN_MISSION_BAD_DIR)/run.log \
+	    || grep -q "^MISMATCH chain\|^MISMATCH ID" $(SCAN_MISSION_BAD_DIR)/run.log \
+	    || ! grep -q "^bus: .*, 0 errors" $(SCAN_MISSION_BAD_DIR)/run.log; then \
+	    echo "scan-shift-mission-bad: the swapped product bits were not caught by the symbol alone"; exit 1; fi; \
+	  echo "scan-shift-mission-bad: the check fails as expected"
+
 # two abutted copies timed on the Liberty views and flat, one corner and one way a session
 VIEWS_DIR ?= $(FLOW_BUILD_DIR)/views
 VIEW_LIB ?= pimc_CORNER.lib
+VIEW_EARLY_LIB ?= pimc_CORNER_early.lib
 VIEW_NETLIST ?= pimc.v
 VIEW_SPEF ?= pimc_CORNER.spef
 COMPARE_DIR = $(CHECKS_DIR)/compare_instances
 COMPARE_LIMIT = 10
 
 compare-instances:
-	@VIEWS_DIR=$(VIEWS_DIR) VIEW_LIB=$(VIEW_LIB) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) \
-	  COMPARE_DIR=$(COMPARE_DIR) CORNERS="$(CHECK_CORNERS)" COMPARE_LIMIT=$(COMPARE_LIMIT) bash scripts/compare_instances/run.sh
+	@VIEWS_DIR=$(VIEWS_DIR) VIEW_LIB=$(VIEW_LIB) VIEW_EARLY_LIB=$(VIEW_EARLY_LIB) VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) COMPARE_DIR=$(COMPARE_DIR) CORNERS="$(CHECK_CORNERS)" COMPARE_LIMIT=$(COMPARE_LIMIT) \
+	  bash scripts/compare_instances/run.sh
 
-# the check must fail on a slow view whose clock to ul_out[5] delays are 10% too long
+# the check must fail at setup alone on a slow late view whose clock to ul_out[5] delays are 10% too long, and at
+# hold alone on a slow early view whose same delays are 10% too short
 COMPARE_BAD_DIR = $(COMPARE_DIR)/bad
+COMPARE_BAD_EARLY_DIR = $(COMPARE_DIR)/bad_early
+SS_VIEW_LIB = $(subst CORNER,SS,$(VIEW_LIB))
+SS_VIEW_EARLY_LIB = $(subst CORNER,SS,$(VIEW_EARLY_LIB))
+
+# folder, view scaled, view copied as it is, factor, and the only check that may fail
+define compare_bad
+	@mkdir -p $(1)
+	@$(PYTHON) tests/cases/compare_instances/scale_arc.py --lib $(VIEWS_DIR)/$(2) --pin "ul_out[5]" --factor $(4) \
+	  --out $(1)/$(2)
+	@cp $(VIEWS_DIR)/$(3) $(1)/$(3)
+	@VIEWS_DIR=$(VIEWS_DIR) MODEL_VIEWS_DIR=$(1) VIEW_LIB=$(VIEW_LIB) VIEW_EARLY_LIB=$(VIEW_EARLY_LIB) \
+	  VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) COMPARE_DIR=$(1) CORNERS=SS COMPARE_LIMIT=$(COMPARE_LIMIT) \
+	  bash scripts/compare_instances/run.sh > $(1)/run.log 2>&1; status=$$?; \
+	  grep "^SS\|ul_in\[5\]\|^Error" $(1)/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL compare_instances: SS $(5) through u_east/ul_in\[5\]:" $(1)/run.log \
+	    || grep "^FAIL" $(1)/run.log | grep -qv "^FAIL compare_instances: SS $(5) through u_east/ul_in\[5\]:" \
+	    || ! grep -q "^SS  *$(5)  *64 " $(1)/run.log; then \
+	    echo "compare-instances-bad: ul_out[5] scaled by $(4) in $(2) was not caught at $(5) alone"; exit 1; fi
+endef
 
 compare-instances-bad:
-	@mkdir -p $(COMPARE_BAD_DIR)
-	@$(PYTHON) tests/cases/compare_instances/scale_arc.py --lib $(VIEWS_DIR)/$(subst CORNER,SS,$(VIEW_LIB)) \
-	  --pin "ul_out[5]" --factor 1.1 --out $(COMPARE_BAD_DIR)/$(subst CORNER,SS,$(VIEW_LIB))
-	@VIEWS_DIR=$(VIEWS_DIR) MODEL_VIEWS_DIR=$(COMPARE_BAD_DIR) VIEW_LIB=$(VIEW_LIB) VIEW_NETLIST=$(VIEW_NETLIST) \
-	  VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) COMPARE_DIR=$(COMPARE_BAD_DIR) CORNERS=SS COMPARE_LIMIT=$(COMPARE_LIMIT) \
-	  bash scripts/compare_instances/run.sh > $(COMPARE_BAD_DIR)/run.log 2>&1; status=$$?; \
-	  grep "^SS\|ul_in\[5\]\|^Error" $(COMPARE_BAD_DIR)/run.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "^FAIL compare_instances: SS setup through u_east/ul_in\[5\]:" $(COMPARE_BAD_DIR)/run.log \
-	    || ! grep -q "^SS  *setup  *64 " $(COMPARE_BAD_DIR)/run.log; then \
-	    echo "compare-instances-bad: the scaled arc was not caught"; exit 1; fi; \
-	  echo "compare-instances-bad: the check fails as expected"
+	$(call compare_bad,$(COMPARE_BAD_DIR),$(SS_VIEW_LIB),$(SS_VIEW_EARLY_LIB),1.1,setup)
+	$(call compare_bad,$(COMPARE_BAD_EARLY_DIR),$(SS_VIEW_EARLY_LIB),$(SS_VIEW_LIB),0.9,hold)
+	@echo "compare-instances-bad: the check fails as expected"
+
+# the early model writer must stop on a slow late model with the ul_out[5] arc moved to hclk and the ul_out[6]
+# tables split over two lines, and on those two pins alone
+EARLY_MODEL_BAD_DIR = $(COMPARE_DIR)/early_model_bad
+EARLY_MODEL_DB ?= $(FLOW_BUILD_DIR)/final.odb
+
+compare-instances-early-model-bad:
+	@mkdir -p $(EARLY_MODEL_BAD_DIR)
+	@BAD_DIR=$(EARLY_MODEL_BAD_DIR) VIEW_DB=$(EARLY_MODEL_DB) VIEW_SPEF=$(VIEWS_DIR)/$(subst CORNER,SS,$(VIEW_SPEF)) \
+	  $(OPENROAD) -no_init -exit tests/cases/compare_instances/early_model_bad.tcl > $(EARLY_MODEL_BAD_DIR)/run.log 2>&1; \
+	  log=$(EARLY_MODEL_BAD_DIR)/run.log; grep "^FLOW-ERROR\|^early_model_bad\|^Error" $$log | cut -c1-160; \
+	  if ! grep -q "^FLOW-ERROR: unparsed table line at ul_out\[6\] " $$log \
+	    || ! grep -q "^FLOW-ERROR: no early or late arrival at ul_out\[5\] for its hclk rising_edge" $$log \
+	    || ! grep -q "^FLOW-ERROR: early rise arrival at ul_out\[5\] from clk has no arc" $$log \
+	    || grep "^FLOW-ERROR" $$log | grep -qv "ul_out\[[56]\]"; then \
+	    echo "compare-instances-early-model-bad: the damaged late model was not caught on its two pins alone"; exit 1; fi; \
+	  echo "compare-instances-early-model-bad: the writer stops as expected"
 
 # Liberty, netlist and estimated parasitics of a placed database, for developing the comparison only
 DEV_VIEW_DB ?= $(FLOW_BUILD_DIR)/place.odb

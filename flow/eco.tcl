@@ -39,16 +39,15 @@ proc eco_needed {state} {
         || [dict get $state max_capacitance_violations] > 0}
 }
 
-# a repair that cannot build a net's tree from the incremental guides (RSZ-0074) runs again on the placement's
-# parasitics for the rest of the round, and the round's extraction times its result
+# the resizer builds a net's tree from its global route, and stops (RSZ-0074) where the route of a net misses pins;
+# setup is therefore repaired by Vt swap and sizing alone, which keep every net as it is, and a repair that still
+# stops is reported and left to the next round, whose extraction shows what remains
 proc eco_repair {args} {
   if {[catch {{*}$args} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
-    puts "eco: $message, the repair runs again on the placement's parasitics"
-    estimate_parasitics -placement
-    {*}$args
+    puts "eco: [lindex $args 0] [lindex $args 1] stopped: $message"
   }
 }
 
@@ -77,7 +76,8 @@ while {$round < $eco_rounds && [eco_needed $state]} {
     align_port_registers $port_tolerance 1 {}
   }
   if {[dict get $state setup_wns_slow_ps] < $eco_setup_margin} {
-    eco_repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+    eco_repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap,sizeup \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
   }
   eco_repair repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
   # the round's own edits can break slew and capacitance limits, and nothing after it repairs them

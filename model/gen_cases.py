@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -115,6 +116,7 @@ class Case:
         self.info = []
         self.own_antenna = 0
         self.fft_scale = 0x2AA
+        self.files = {}
 
     # events
 
@@ -198,6 +200,9 @@ class Case:
             if self.info:
                 info.write("\n".join(self.info) + "\n\n")
             info.write(summary(model, events) + "\n")
+        for name, lines in self.files.items():
+            with open(os.path.join(directory, name), "w") as extra:
+                extra.write(HEADER + "\n" + "".join(line + "\n" for line in lines))
         return len(events) + 1, events[-1].time
 
     def run(self):
@@ -742,6 +747,117 @@ no effect.
     return case, model
 
 
+# registers written before the reset runs' last reset; rst_n alone keeps them
+KEPT = pimc.Config(forget=0xE000, loading=0x0400, fft_scale=0x1AA)
+
+
+class KeptRegisters(pimc.Model):
+    # compute domain after rst_n alone: the register file still holds the kept values and sends them again
+    def __init__(self, kept):
+        super().__init__()
+        self.kept = kept
+        self.registers = kept
+        self.pending = kept
+
+    def _fft_scale_at(self, transform):
+        if not self.fft_scale_history:
+            return self.kept.fft_scale
+        return super()._fft_scale_at(transform)
+
+
+def followup_events(kept):
+    if kept:
+        name = "after_rst_n"
+        registers = (f"The register file holds FORGET 0x{kept.forget:04X}, LOADING 0x{kept.loading:04X} and FFT_SCALE "
+                     f"0x{kept.fft_scale:03X} (registers.hex), written before rst_n, which resets the compute domain "
+                     "alone, and the case never writes them, so the values sent again after the reset apply.")
+    else:
+        name = "after_reset"
+        registers = ("FORGET, LOADING and FFT_SCALE are never written, so their reset values apply. The reset runs "
+                     "write other values before the reset, and the scan shift simulation plays the case after both "
+                     "resets.")
+    description = " ".join("""
+Time 0 is the first clk edge that samples rst_n high, or any later edge after hresetn alone.
+CTRL is written with CLEAR and bypass off, then ANTENNA with 6, so a compute domain that kept its
+records through hresetn alone starts from the same state. Symbol 4 carries energy at RBs 17 and
+40 only. At RB 17 branch 1 is 0.9j times branch 0 plus 2% of an independent part, so the solve
+depends on the diagonal loading. RB 17 gets three groups of twelve bins, 460 and 450 cycles
+apart, with a single bin of RB 40 after each of the first two to change the held weight tag.
+The second group is cleaned with the weights solved from the first, and the third with the
+weights solved from a record that the second write-back has built with FORGET.
+""".split())
+    case = Case(name, 8, textwrap.fill(registers + " " + description, 96))
+    if kept:
+        case.fft_scale = kept.fft_scale
+    case.configure(100, ctrl=0x2, antenna=6)
+    case.prime(1200, 1)
+    rng = case.rng
+    targets = [{}, {}, {}]
+    for rb in (17, 40):
+        for subcarrier in range(12):
+            k = pimc.fft_bin(rb, subcarrier)
+            first = complex(rng.gauss(0, 1500), rng.gauss(0, 1500))
+            other = complex(rng.gauss(0, 1500), rng.gauss(0, 1500))
+            targets[0][k] = first
+            targets[1][k] = 0.9j * first + 0.02 * other if rb == 17 else other
+            targets[2][k] = complex(rng.gauss(0, 750), rng.gauss(0, 750))
+    symbol = case.symbol(200, 4, spectral_basis(targets, case.fft_scale))
+
+    start = symbol.last_sample + 4500
+    before = coupling(rng, (0.3, 0.2, 0.1))
+    after = coupling(rng, (0.25, 0.3, 0.15))
+    plan = [(0, 17, before, 12), (40, 40, before, 1), (460, 17, after, 12), (500, 40, after, 1), (910, 17, after, 12)]
+    for offset, rb, coupling_of, count in plan:
+        time = start + offset
+        for subcarrier in range(count):
+            y = uplink(symbol, rb, subcarrier, coupling_of(rb), rng, 30)
+            case.bin(time + 2 * subcarrier, case.own_word(y, rb, subcarrier, symbol.number))
+            if subcarrier < count - 1:
+                case.other_bin(time + 2 * subcarrier + 1, symbol.number)
+    offset, rb, coupling_of, count = plan[-1]
+    last = start + offset + 2 * (count - 1)
+    case.check(last + 20)
+    done = final_reads(case, last + 500, ALL_REGISTERS)
+    case.end(done + 1000)
+    case.events.sort(key=lambda e: e.time)
+    return case
+
+
+def followup_model(case, registers):
+    model = KeptRegisters(registers) if registers != pimc.Config() else pimc.Model()
+    return model.run(case.events)
+
+
+def followup(kept):
+    case = followup_events(kept)
+    registers = kept or pimc.Config()
+    model = followup_model(case, registers)
+
+    # each setting must show in the output when the value from the other side of the reset is applied
+    other = pimc.Config() if kept else KEPT
+    case.info.append("Outputs that differ when one setting is applied from the value on the other side of the reset:")
+    case.info.append("")
+    for name in ("forget", "loading", "fft_scale"):
+        changed = dict(vars(registers))
+        changed[name] = getattr(other, name)
+        outputs = followup_model(followup_events(kept), pimc.Config(**changed)).outputs
+        count = sum(1 for a, b in zip(model.outputs, outputs) if a != b)
+        if count == 0:
+            raise pimc.CaseError(f"{name.upper()} 0x{changed[name]:X} leaves every output unchanged")
+        case.info.append(f"  {name.upper():<10} 0x{changed[name]:04X}   {count} of {len(model.outputs)}")
+    if kept:
+        case.files["registers.hex"] = [f"{kept.forget:08x}", f"{kept.loading:08x}", f"{kept.fft_scale:08x}"]
+    return case, model
+
+
+def after_reset():
+    return followup(None)
+
+
+def after_rst_n():
+    return followup(KEPT)
+
+
 CASES = {
     "workload": workload,
     "contract": contract,
@@ -750,6 +866,8 @@ CASES = {
     "block_shift": block_shift,
     "overrun": overrun,
     "status_clear": status_clear,
+    "after_reset": after_reset,
+    "after_rst_n": after_rst_n,
 }
 
 

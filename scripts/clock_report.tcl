@@ -132,6 +132,26 @@ foreach clock {clk hclk} {
 }
 puts ""
 
+# stage delays from the pin to the latest clk sink, through every tree cell and clock gate
+set latest [lindex [lsort -real -index 0 [dict get $latencies clk]] end 1]
+set stages {}
+set pin [sta::sta_to_db_pin [get_pins $latest]]
+while {[set driver [[$pin getNet] getFirstOutput]] ne "NULL"} {
+  set inst [$driver getInst]
+  set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+  set stages [linsert $stages 0 [list [$inst getName] [[$inst getMaster] getName] [arrival_ps $output]]]
+  set pin [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+}
+set source [arrival_ps [sta::find_pin clk]]
+set previous $source
+puts [format "%-44s %-22s %9s %9s" "stage to $latest" cell arrival_ps stage_ps]
+foreach stage [concat $stages [list [list $latest sink [arrival_ps [get_pins $latest]]]]] {
+  lassign $stage name master arrival
+  puts [format "%-44s %-22s %9.1f %9.1f" $name $master [expr {$arrival - $source}] [expr {$arrival - $previous}]]
+  set previous $arrival
+}
+puts ""
+
 # slew at every register and sram clock pin, held at every corner and mode
 set worst 0.0
 set worst_pin ""

@@ -49,10 +49,12 @@ step slvt_share make slvt-share SLVT_DB=$final
 step slvt_share_bad make slvt-share-bad SLVT_DB=$final
 step scan_shift make scan-shift SCAN_DB=$final
 step scan_shift_bad make scan-shift-bad SCAN_DB=$final
+step scan_shift_mission_bad make scan-shift-mission-bad SCAN_DB=$final
 step xcheck make xcheck
 step xcheck_bad make xcheck-bad
 step compare_instances make compare-instances
 step compare_instances_bad make compare-instances-bad
+step early_model_bad make compare-instances-early-model-bad
 step backend_bad make check-backend-bad
 
 echo

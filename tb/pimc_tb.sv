@@ -102,6 +102,7 @@ module pimc_tb;
   int unsigned clk_count;
   int unsigned hclk_count;
   int unsigned edge0;
+  int unsigned run_edge0;
   event clk_tick;
   event hclk_tick;
 
@@ -776,6 +777,7 @@ module pimc_tb;
     monitor_on = 1'b1;
     repeat (44) @(clk_tick);
     edge0 = clk_count + 2;
+    run_edge0 = edge0;
     bin_accept_edge = edge0 + 2;
     if (test_name != "reset_clk" && test_name != "reset_hclk" && test_name != "reset_both")
       source = SOURCE_VECTORS;
@@ -789,12 +791,12 @@ module pimc_tb;
   endtask
 
   // model-driven cases
-  function automatic logic load_case();
+  function automatic logic load_case(string name);
     int file;
     string stim_file;
     string expect_file;
-    stim_file = {case_dir, "/", test_name, "/stim.hex"};
-    expect_file = {case_dir, "/", test_name, "/expect.hex"};
+    stim_file = {case_dir, "/", name, "/stim.hex"};
+    expect_file = {case_dir, "/", name, "/expect.hex"};
     foreach (stim[index]) begin
       stim[index] = 192'd0;
       expect_words[index] = 64'd0;
@@ -836,17 +838,7 @@ module pimc_tb;
     return last;
   endfunction
 
-  task automatic run_vectors();
-    int last;
-    last = scan_case();
-    if (last < 0) begin
-      fail("stimulus has no END event");
-      return;
-    end
-    watchdog_edge = edge0 + stim[last][191:160] + 30000;
-    poll_status = test_name == "workload";
-    wait (stim_done);
-    poll_status = 1'b0;
+  task automatic end_case(int last);
     clk_wait(12);
     for (int cycles = 0; cycles < 5000 && (ahb_queue.size() > 0 || ahb_current_valid); cycles++)
       @(hclk_tick);
@@ -859,6 +851,20 @@ module pimc_tb;
       fail($sformatf("%0d valid bins driven, %0d seen on ul_out", expect_index, bins_matched));
     $display("INFO %s: %0d events, %0d valid bins, %0d edges", test_name, last + 1, expect_index,
              end_edge - edge0);
+  endtask
+
+  task automatic run_vectors();
+    int last;
+    last = scan_case();
+    if (last < 0) begin
+      fail("stimulus has no END event");
+      return;
+    end
+    watchdog_edge = edge0 + stim[last][191:160] + 30000;
+    poll_status = test_name == "workload";
+    wait (stim_done);
+    poll_status = 1'b0;
+    end_case(last);
     if (test_name == "workload") begin
       close_burst();
       if (bursts_measured == 0)
@@ -876,6 +882,68 @@ module pimc_tb;
       if (fft_missed > 0 || fft_targets.size() > 0)
         $display("INFO %s: %0d symbols not seen valid in STATUS", test_name, fft_missed + fft_targets.size());
     end
+  endtask
+
+  // the reset runs end with a model case after one more reset, with other values written before it
+  logic [31:0] kept_values [0:2];
+
+  task automatic write_kept(logic [2:0] own);
+    logic [2:0] antenna;
+    string file_name;
+    int file;
+    file_name = {case_dir, "/after_rst_n/registers.hex"};
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail({"cannot open ", file_name});
+      return;
+    end
+    $fclose(file);
+    foreach (kept_values[index])
+      kept_values[index] = 32'hx;
+    $readmemh(file_name, kept_values);
+    foreach (kept_values[index])
+      if ($isunknown(kept_values[index]))
+        fail({"fewer than three values in ", file_name});
+    ahb_write(FORGET, kept_values[0]);
+    ahb_write(LOADING, kept_values[1]);
+    ahb_write(FFT_SCALE, kept_values[2]);
+    hclk_wait(200);
+
+    // bins of symbols 14 and 15 make the values active whatever the last symbol was, and leave a last symbol
+    // that differs from the first one of the case
+    antenna = other_antenna(own, own, own);
+    forced_word = make_bin(antenna, 4'd14, 0, 0);
+    forced_pending = 1'b1;
+    clk_wait(4);
+    forced_word = make_bin(antenna, 4'd15, 0, 0);
+    forced_pending = 1'b1;
+    clk_wait(4);
+    traffic_on = 1'b0;
+    clk_wait(20);
+  endtask
+
+  // time 0 of the case is edge first_edge
+  task automatic play_case_after(string name, int unsigned first_edge);
+    int last;
+    if (!load_case(name))
+      return;
+    last = scan_case();
+    if (last < 0) begin
+      fail("stimulus has no END event");
+      return;
+    end
+    edge0 = first_edge;
+    $display("INFO %s: %s from edge %0d of the run", test_name, name, edge0 - run_edge0);
+    wait (clk_count >= edge0);
+    stim_index = 0;
+    expect_index = 0;
+    stim_done = 1'b0;
+    sync_pending = 1'b0;
+    bins_matched = 0;
+    watchdog_edge = edge0 + stim[last][191:160] + 30000;
+    source = SOURCE_VECTORS;
+    wait (stim_done);
+    end_case(last);
   endtask
 
   // rst_n alone, swept over the cycles of a configuration transfer
@@ -951,6 +1019,16 @@ module pimc_tb;
       ahb_expect(ANTENNA, 32'(antenna), ALL);
       register_readback();
     end
+
+    // the kept values apply after rst_n alone
+    write_kept(antenna);
+    phase = clk_period * (0.1 + 0.3 * real'($urandom_range(0, 100)) / 100.0);
+    @(clk_tick);
+    #(phase);
+    assert_rst_n();
+    #(40 * clk_period);
+    release_rst_n();
+    play_case_after("after_rst_n", rst_release_edge);
   endtask
 
   // hresetn alone, swept over a configuration transfer and the STATUS transfers
@@ -1076,6 +1154,14 @@ module pimc_tb;
       end
       antenna = restored;
     end
+
+    // the reset values apply after hresetn alone
+    write_kept(antenna);
+    assert_hresetn();
+    #(10 * hclk_period);
+    release_hresetn();
+    hclk_wait(4);
+    play_case_after("after_reset", clk_count + 2);
   endtask
 
   // polls STATUS until the spectra of a symbol are valid, failing on those of another one
@@ -1275,6 +1361,25 @@ module pimc_tb;
         status_is(status_word(2, 5, 1, 0, 1, second), ALL, "own bin of the next symbol");
       end
     end
+
+    // the reset values apply after both resets
+    write_kept(antenna);
+    phase = clk_period * (0.1 + 0.3 * real'($urandom_range(0, 100)) / 100.0);
+    @(clk_tick);
+    #(phase);
+    assert_rst_n();
+    assert_hresetn();
+    fork
+      begin
+        #(40 * clk_period);
+        release_rst_n();
+      end
+      begin
+        #(10 * hclk_period);
+        release_hresetn();
+      end
+    join
+    play_case_after("after_reset", rst_release_edge);
   endtask
 
   task automatic finish_run();
@@ -1376,7 +1481,7 @@ module pimc_tb;
              hclk_period, hclk_start);
 
     if (test_name != "reset_clk" && test_name != "reset_hclk" && test_name != "reset_both") begin
-      if (!load_case())
+      if (!load_case(test_name))
         finish_run();
     end
 
@@ -1409,7 +1514,7 @@ module pimc_tb;
       default: run_vectors();
     endcase
     clk_wait(12);
-    $display("INFO %s: %0d cycles from edge 0", test_name, edge_index());
+    $display("INFO %s: %0d cycles from edge 0", test_name, int'(clk_count - run_edge0));
     finish_run();
   end
 

@@ -49,7 +49,7 @@ grep -q 'mem\[addr_in\] <= (wd_in);' "$out/fakeram_256x128.v" || fail_setup "fak
 
 # build
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 --top-module pimc_tb --Mdir "$out/obj" -o bench \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" --top-module pimc_tb --Mdir "$out/obj" -o bench \
     --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -Irtl \
     "$out/fakeram_256x128.v" tb/cells/ICGx1_ASAP7_75t_L.v rtl/*.v tb/pimc_tb.sv \
@@ -140,6 +140,40 @@ EOF
       missed=$((missed + 1))
     fi
   done < "$bad/patterns"
+
+  # the reset runs end with a case played after one more reset, and must fail when a cleaned output of it is wrong
+  reset_bad=$bad/reset_output
+  mkdir -p "$reset_bad"
+  [ -d tests/cases/after_reset ] && [ -d tests/cases/after_rst_n ] || fail_setup "missing tests/cases/after_reset or after_rst_n"
+  cp -r tests/cases/after_reset tests/cases/after_rst_n "$reset_bad"
+  python3 - "$reset_bad/after_reset" > "$reset_bad/pattern" <<'EOF'
+import sys
+case = sys.argv[1]
+
+
+def words(path):
+    return [line for line in open(path).read().split("\n") if line and not line.startswith("//")]
+
+
+inputs = [int(line, 16) & (1 << 64) - 1 for line in words(f"{case}/stim.hex")
+          if int(line, 16) >> 152 & 0xFF == 0x01 and int(line, 16) >> 63 & 1]
+lines = open(f"{case}/expect.hex").read().rstrip("\n").split("\n")
+changed = [index for index in range(1, len(lines)) if int(lines[index], 16) != inputs[index - 1]]
+index = changed[-1]
+lines[index] = "%016x" % (int(lines[index], 16) ^ 1)
+open(f"{case}/expect.hex", "w").write("\n".join(lines) + "\n")
+print(f"expected {lines[index]}")
+EOF
+  pattern=$(cat "$reset_bad/pattern")
+  run_one "+test=reset_both +case_dir=$reset_bad +seed=10" > /dev/null
+  log=$out/run.test=reset_both,case_dir=${reset_bad//\//_},seed=10.log
+  if [ -n "$pattern" ] && grep -q "BENCH FAIL" "$log" && grep -q "$pattern" "$log"; then
+    echo "reset_both after_reset: caught ($pattern)"
+    caught=$((caught + 1))
+  else
+    echo "reset_both after_reset: not reported as '$pattern'"
+    missed=$((missed + 1))
+  fi
   echo "$caught passed, $missed failed"
   [ "$missed" -eq 0 ]
   exit

@@ -1,7 +1,7 @@
-# Development views only: a Liberty model, a netlist and estimated parasitics of a placed database, written
-# so that the comparison can run before the hand-off views exist. They are never handed off.
-source flow/settings.tcl
-source flow/lib.tcl
+# Development views only: late and early Liberty models, a netlist and estimated parasitics of a placed database,
+# written so that the comparison can run before the hand-off views exist. They are never handed off.
+set early_model_procs 1
+source flow/views.tcl
 set build_dir build/checks
 set_thread_count 2
 
@@ -29,6 +29,8 @@ set_parasitic_layers
 estimate_parasitics -placement -spef_file $out/pimc_$corner.spef
 read_spef $out/pimc_$corner.spef
 write_timing_model -library_name pimc_$corner -cell_name pimc $out/pimc_$corner.lib
+puts [write_early_model $out/pimc_$corner.lib $out/pimc_${corner}_early.lib pimc_${corner}_early]
 if {$corner eq "SS"} {
   write_verilog -remove_cells TAPCELL* $out/final.v
 }
+finish_checks "dev views $corner"

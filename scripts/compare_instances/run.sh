@@ -7,6 +7,7 @@ out=${COMPARE_DIR:-build/checks/compare_instances}
 corners=${CORNERS:-SS TT FF}
 spef_name=${VIEW_SPEF:-pimc_CORNER.spef}
 export VIEW_LIB=${VIEW_LIB:-pimc_CORNER.lib}
+export VIEW_EARLY_LIB=${VIEW_EARLY_LIB:-pimc_CORNER_early.lib}
 export VIEW_NETLIST=${VIEW_NETLIST:-final.v}
 mkdir -p "$out"
 rm -f "$out"/*.tsv

@@ -6,21 +6,23 @@ set corner $::env(CORNER)
 set mode $::env(COMPARE_MODE)
 set views $::env(VIEWS_DIR)
 set model $views/[string map [list CORNER $corner] $::env(VIEW_LIB)]
+set early_model $views/[string map [list CORNER $corner] $::env(VIEW_EARLY_LIB)]
 set netlist $views/$::env(VIEW_NETLIST)
 set parasitics $::env(COMPARE_DIR)/pair_$corner.spef
 set table $::env(COMPARE_DIR)/${corner}_$mode.tsv
 
-foreach file [expr {$mode eq "model" ? [list $model] : [list $netlist $parasitics]}] {
+foreach file [expr {$mode eq "model" ? [list $model $early_model] : [list $netlist $parasitics]}] {
   if {![file exists $file]} {
     puts "FAIL compare_instances: no view $file"
     exit 1
   }
 }
 
-# the block as its Liberty view, or flat with both copies' parasitics joined at their ports
+# the block as its late and early Liberty views, or flat with both copies' parasitics joined at their ports
 suppress_msg 1140 1212
 if {$mode eq "model"} {
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $early_model
 } else {
   foreach lib [concat [corner_libs $vt_flavours $corner] [list $sram_lib]] {
     read_liberty [timing_view $lib]

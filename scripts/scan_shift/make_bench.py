@@ -64,6 +64,13 @@ def model_for(cell, modules):
     if rvt not in modules:
         fail(f"the kit has no model {rvt} for {cell}")
     text = modules[rvt].replace(rvt, cell, 1)
+    # the timing section only feeds the specify block, which Icarus skips, so it is left out to shorten the run, and
+    # the delayed inputs of the timing checks become the inputs themselves
+    text = re.sub(r"\n\s*// Timing\n.*?endspecify\n", "\n", text, flags=re.S)
+    text = re.sub(r"\n\s*wire delayed_[A-Za-z0-9]+(?:, delayed_[A-Za-z0-9]+)*;", "", text)
+    text = text.replace("delayed_", "")
+    if "specify" in text:
+        fail(f"the timing section of {cell} was not recognized")
     # zero-delay flops behind a clock tree race their neighbours, so each flop output gets a delay
     if re.search(r"\baltos_(?:dff|latch)", text):
         text, count = re.subn(r"\bbuf \((Q|QN), ", rf"buf #{CLOCK_TO_OUTPUT} (\1, ", text)

@@ -11,6 +11,17 @@ module scan_shift_tb;
   localparam ID_VALUE = 32'h50494D43;
   localparam MAX_REPORTS = 5;
   localparam SHIFT_CYCLES = 2 * LONGEST + 8;
+  localparam STIM_DEPTH = 4096;
+  localparam EXPECT_DEPTH = 1024;
+  localparam QUEUE_DEPTH = 64;
+  localparam CASE_CYCLES = 20000;
+
+  localparam EVENT_BIN = 8'h01;
+  localparam EVENT_BASIS = 8'h02;
+  localparam EVENT_WRITE = 8'h03;
+  localparam EVENT_READ = 8'h04;
+  localparam EVENT_CHECK = 8'h05;
+  localparam EVENT_END = 8'hFF;
 
   reg clk = 1'b0;
   reg hclk = 1'b0;
@@ -150,6 +161,276 @@ module scan_shift_tb;
     end
   end
 
+  // model case after the resets: events in clk edges from edge0, one expected word per valid bin
+  reg [191:0] stim [0:STIM_DEPTH-1];
+  reg [63:0] expect_words [0:EXPECT_DEPTH-1];
+  reg [1023:0] stim_file;
+  reg [1023:0] expect_file;
+  reg [63:0] expected_ring [0:15];
+  reg ring_valid [0:15];
+  reg [63:0] ring_input [0:15];
+  integer ring_time [0:15];
+  integer clk_edges = 0;
+  integer edge0;
+  integer stim_index;
+  integer expect_index;
+  integer case_errors = 0;
+  integer bins_checked = 0;
+  integer bins_changed = 0;
+  integer reads_checked = 0;
+  integer case_time;
+  integer slot;
+  integer stim_count;
+  integer expect_count;
+  reg stim_done;
+  reg [191:0] event_word;
+  reg [7:0] kind;
+  reg [63:0] drive_word;
+  reg [63:0] drive_expected;
+  reg [3:0] last_bus_symbol;
+  reg first_case_bin;
+
+  always @(posedge clk) clk_edges <= clk_edges + 1;
+
+  function case_report(input integer count);
+    case_report = count <= MAX_REPORTS;
+  endfunction
+
+  // register transfers of the case, one at a time
+  reg queue_write [0:QUEUE_DEPTH-1];
+  reg [11:0] queue_address [0:QUEUE_DEPTH-1];
+  reg [31:0] queue_data [0:QUEUE_DEPTH-1];
+  reg [31:0] queue_mask [0:QUEUE_DEPTH-1];
+  integer queue_head = 0;
+  integer queue_tail = 0;
+  reg ahb_run = 1'b0;
+  reg data_phase = 1'b0;
+  reg current_write;
+  reg [11:0] current_address;
+  reg [31:0] current_data;
+  reg [31:0] current_mask;
+
+  always @(negedge hclk) begin
+    if (ahb_run) begin
+      if (data_phase) begin
+        if (current_write) begin
+          ahb_hwdata = current_data;
+        end else begin
+          reads_checked = reads_checked + 1;
+          if ((ahb_hrdata & current_mask) !== (current_data & current_mask) || ahb_hreadyout !== 1'b1
+              || ahb_hresp !== 1'b0) begin
+            case_errors = case_errors + 1;
+            if (case_report(case_errors))
+              $display("MISMATCH read of %h returned %h, expected %h under mask %h (hreadyout %b, hresp %b)",
+                       current_address, ahb_hrdata, current_data, current_mask, ahb_hreadyout, ahb_hresp);
+          end
+        end
+        data_phase = 1'b0;
+      end
+      if (queue_head != queue_tail) begin
+        current_write = queue_write[queue_head % QUEUE_DEPTH];
+        current_address = queue_address[queue_head % QUEUE_DEPTH];
+        current_data = queue_data[queue_head % QUEUE_DEPTH];
+        current_mask = queue_mask[queue_head % QUEUE_DEPTH];
+        queue_head = queue_head + 1;
+        ahb_hsel = 1'b1;
+        ahb_haddr = current_address;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = current_write;
+        data_phase = 1'b1;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+    end
+  end
+
+  task push_transfer(input write, input [11:0] address, input [31:0] data, input [31:0] mask);
+    begin
+      if (queue_tail - queue_head >= QUEUE_DEPTH) begin
+        case_errors = case_errors + 1;
+        $display("MISMATCH register queue overflow at case time %0d", case_time);
+      end else begin
+        queue_write[queue_tail % QUEUE_DEPTH] = write;
+        queue_address[queue_tail % QUEUE_DEPTH] = address;
+        queue_data[queue_tail % QUEUE_DEPTH] = data;
+        queue_mask[queue_tail % QUEUE_DEPTH] = mask;
+        queue_tail = queue_tail + 1;
+      end
+    end
+  endtask
+
+  // ul_out after edge u+8 carries the word sampled at edge u
+  task check_output;
+    begin
+      slot = (clk_edges - 8) % 16;
+      if (ring_valid[slot]) begin
+        ring_valid[slot] = 1'b0;
+        if (ring_input[slot][63])
+          bins_checked = bins_checked + 1;
+        if (ul_out !== expected_ring[slot]) begin
+          case_errors = case_errors + 1;
+          if (case_report(case_errors))
+            $display("MISMATCH ul_out %h, expected %h for %h sampled at case time %0d", ul_out, expected_ring[slot],
+                     ring_input[slot], ring_time[slot]);
+        end
+      end
+    end
+  endtask
+
+  task play_step;
+    begin
+      case_time = clk_edges + 1 - edge0;
+      drive_word = 64'd0;
+      drive_expected = 64'd0;
+      bas_valid = 1'b0;
+      bas_sos = 1'b0;
+      bas_sym = 4'd0;
+      bas_iq = 96'd0;
+      while (!stim_done && stim[stim_index][191:160] <= case_time) begin
+        event_word = stim[stim_index];
+        kind = event_word[159:152];
+        if (event_word[191:160] < case_time || ^event_word === 1'bx) begin
+          case_errors = case_errors + 1;
+          $display("MISMATCH stimulus event %0d (kind %h) cannot be played at case time %0d", stim_index, kind,
+                   case_time);
+          stim_done = 1'b1;
+        end else begin
+          case (kind)
+            EVENT_BIN: begin
+              drive_word = event_word[63:0];
+              drive_expected = drive_word;
+              if (drive_word[63]) begin
+                if (first_case_bin && drive_word[45:42] == last_bus_symbol) begin
+                  case_errors = case_errors + 1;
+                  $display("MISMATCH the first bin of the case repeats symbol %0d of the last bus word", last_bus_symbol);
+                end
+                first_case_bin = 1'b0;
+                drive_expected = expect_words[expect_index];
+                if (drive_expected[63] !== 1'b1) begin
+                  case_errors = case_errors + 1;
+                  $display("MISMATCH expect.hex ends before bin %0d", expect_index);
+                end
+                if (drive_expected !== drive_word)
+                  bins_changed = bins_changed + 1;
+                expect_index = expect_index + 1;
+              end
+            end
+            EVENT_BASIS: begin
+              bas_valid = 1'b1;
+              bas_sos = event_word[100];
+              bas_sym = event_word[99:96];
+              bas_iq = event_word[95:0];
+            end
+            EVENT_WRITE:
+              push_transfer(1'b1, event_word[43:32], event_word[31:0], 32'd0);
+            EVENT_READ:
+              push_transfer(1'b0, event_word[43:32], event_word[31:0], event_word[95:64]);
+            EVENT_CHECK: ;
+            EVENT_END:
+              stim_done = 1'b1;
+            default: begin
+              case_errors = case_errors + 1;
+              $display("MISMATCH stimulus event %0d has unknown kind %h", stim_index, kind);
+              stim_done = 1'b1;
+            end
+          endcase
+          if (!stim_done)
+            stim_index = stim_index + 1;
+          if (stim_index >= STIM_DEPTH) begin
+            case_errors = case_errors + 1;
+            $display("MISMATCH stimulus has no END event");
+            stim_done = 1'b1;
+          end
+        end
+      end
+
+      // the case ends about 1,000 cycles after its last transfer, which is not waited for here
+      if (!stim_done && stim[stim_index][159:152] == EVENT_END)
+        stim_done = 1'b1;
+      ul_in = drive_word;
+      slot = (clk_edges + 1) % 16;
+      expected_ring[slot] = drive_expected;
+      ring_input[slot] = drive_word;
+      ring_time[slot] = case_time;
+      ring_valid[slot] = 1'b1;
+    end
+  endtask
+
+  task play_case;
+    integer cycles;
+    integer entry;
+    integer drain;
+    begin
+      if (!$value$plusargs("stim=%s", stim_file) || !$value$plusargs("expect=%s", expect_file)
+          || !$value$plusargs("stim_words=%d", stim_count) || !$value$plusargs("expect_words=%d", expect_count)
+          || stim_count < 1 || stim_count >= STIM_DEPTH || expect_count < 1 || expect_count >= EXPECT_DEPTH) begin
+        case_errors = case_errors + 1;
+        $display("MISMATCH no case: +stim, +expect and their word counts are missing or too large");
+      end else begin
+        for (entry = 0; entry < STIM_DEPTH; entry = entry + 1)
+          stim[entry] = {192{1'bx}};
+        for (entry = 0; entry < EXPECT_DEPTH; entry = entry + 1)
+          expect_words[entry] = 64'd0;
+        $readmemh(stim_file, stim, 0, stim_count - 1);
+        $readmemh(expect_file, expect_words, 0, expect_count - 1);
+        for (entry = 0; entry < 16; entry = entry + 1)
+          ring_valid[entry] = 1'b0;
+        stim_index = 0;
+        expect_index = 0;
+        stim_done = 1'b0;
+        first_case_bin = 1'b1;
+        drain = 0;
+        ahb_run = 1'b1;
+        @(negedge clk);
+        edge0 = clk_edges + 1;
+        for (cycles = 0; cycles < CASE_CYCLES && !(drain > 12 && queue_head == queue_tail && !data_phase);
+             cycles = cycles + 1) begin
+          check_output;
+          if (stim_done) begin
+            ul_in = 64'd0;
+            bas_valid = 1'b0;
+            drain = drain + 1;
+          end else begin
+            play_step;
+          end
+          if (cycles % 1000 == 0) begin
+            $display("case cycle %0d", cycles);
+            $fflush;
+          end
+          @(negedge clk);
+        end
+        if (!stim_done || queue_head != queue_tail) begin
+          case_errors = case_errors + 1;
+          $display("MISMATCH the case did not end within %0d cycles", CASE_CYCLES);
+        end
+        for (entry = 0; entry < 16; entry = entry + 1)
+          if (ring_valid[entry]) begin
+            case_errors = case_errors + 1;
+            $display("MISMATCH the word sampled at case time %0d was never compared", ring_time[entry]);
+          end
+        if (expect_words[expect_index][63] !== 1'b0) begin
+          case_errors = case_errors + 1;
+          $display("MISMATCH expect.hex holds more words than the %0d valid bins", expect_index);
+        end
+        if (bins_checked != expect_index) begin
+          case_errors = case_errors + 1;
+          $display("MISMATCH %0d valid bins driven, %0d compared on ul_out", expect_index, bins_checked);
+        end
+        if (expect_index == 0 || bins_changed == 0) begin
+          case_errors = case_errors + 1;
+          $display("MISMATCH the case has no bin that cleaning changes");
+        end
+        ahb_run = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      $display("symbol: %0d valid bins compared with the model (%0d changed by cleaning), %0d reads, %0d errors",
+               bins_checked, bins_changed, reads_checked, case_errors);
+    end
+  endtask
+
   reg [63:0] sent [0:BUS_WORDS + BUS_LATENCY];
   reg [31:0] read_data;
   integer index;
@@ -190,8 +471,11 @@ module scan_shift_tb;
       end
       sent[index] = bus_word(index);
       ul_in = sent[index];
+      if (ul_in[63])
+        last_bus_symbol = ul_in[45:42];
       @(negedge clk);
     end
+    ul_in = 64'd0;
     $display("bus: %0d words through ul_in to ul_out, %0d errors", BUS_WORDS, bus_errors);
     errors = errors + bus_errors;
 
@@ -213,6 +497,10 @@ module scan_shift_tb;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     repeat (2) @(negedge hclk);
+
+    // one symbol through the datapath, checked against the model
+    play_case;
+    errors = errors + case_errors;
 
     if (errors == 0)
       $display("SCAN-SHIFT PASS");
