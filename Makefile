@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test vectors model-check unit bench bench-selftest xcheck xcheck-bad signoff-ci early check signoff
+.PHONY: all test vectors model-check unit bench bench-selftest xcheck xcheck-bad formal formal-bad signoff-ci early check signoff
 
 all: place
 
@@ -32,6 +32,21 @@ xcheck:
 
 xcheck-bad:
 	bash tests/xcheck/run.sh bad
+
+# sequential equivalence proofs of the two surviving mutants that change no output
+formal:
+	bash tests/formal/run.sh fft_front_gate
+	bash tests/formal/run.sh align_trail
+
+# each proof must fail on a mutant of the same logic that does change an output
+formal-bad:
+	@for proof in fft_front_gate align_trail; do \
+	  for patch in tests/cases/formal_$$proof/*.patch; do \
+	    bash tests/formal/run.sh $$proof $$patch; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "formal-bad: $$patch did not fail the proof"; exit 1; fi; \
+	  done; \
+	done; \
+	echo "formal-bad: both proofs fail on their bad cases"
 
 # function checks of the sign-off command on the sources
 signoff-ci:
