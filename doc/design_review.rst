@@ -93,7 +93,7 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - Shift left SRAM enables and handshake toggles random before functional use.
      - minor
      - Functional use after shift starts with both resets.
-     - scan shift simulation ending with both resets and one functional symbol (open)
+     - ``make scan-shift``: the shift through all nine chains, both resets, bypass words, a register read and one processed symbol checked against the model (case ``after_reset``)
    * - DR-17
      - The synchronized reset held the register file two more ``hclk`` edges after ``hresetn`` rose, so a write there was lost with OKAY.
      - minor

@@ -10,6 +10,8 @@ The eight copies stand side by side in one row, all in the same orientation (R0)
 
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en`` and the AHB port enter on the south edge, the basis ports on the north edge. Each copy has its own AHB select, basis inputs and scan chains.
 
+Each crossing is a register-to-register path from a copy's ``ul_out`` register to the next copy's first ``ul_in`` register, within one ``clk`` period (904.224 ps). The interface document splits it evenly: a copy's ``ul_out`` is valid at most 452 ps after its mean clock arrival, and its ``ul_in`` registers need the data at most 452 ps after theirs, with a hold budget of 0 ps on both sides. The budgets count from the mean arrival at the copy's registers, so they hold as long as the chip delivers ``clk`` to the pins of neighbouring copies with equal latency. On the final database of run R11, timed with two abutted copies flat and with extracted parasitics, every path through the east copy's ``ul_in`` pins has at least 404.8 ps of setup slack (at SS) and 123.5 ps of hold slack (at FF) (``make compare-instances``).
+
 Supply
 ------
 
@@ -36,9 +38,64 @@ The crossings are the block's feed points in the sign-off IR drop analysis. ``sc
 Clocks and resets
 -----------------
 
-``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty views carry the clock-to-output and setup and hold times with the insertion delay inside them), and the chip tree balances the pins of the eight copies so that each ``ul_out`` to ``ul_in`` crossing meets the budgets of the interface document. The two-instance comparison (``make compare-instances``) times two abutted copies on the views and on the flat netlists with extracted parasitics.
+``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the registers of run R11, without derates, is:
 
-``hclk`` and both resets are distributed by the chip to every copy. Each reset is asynchronous at the pin and synchronized inside the block.
+.. list-table:: ``clk`` latency from the pin, run R11 (``make clock-report``)
+   :header-rows: 1
+
+   * - corner
+     - mean (ps)
+     - earliest, latest (ps)
+     - skew (ps)
+   * - SS
+     - 313.5
+     - 267.9, 340.2
+     - 72.3
+   * - TT
+     - 254.8
+     - 223.4, 284.6
+     - 61.2
+   * - FF
+     - 225.0
+     - 202.1, 263.7
+     - 61.6
+
+The eight copies have the same tree, so the chip balances them by giving their ``clk`` pins equal latency, within the skew that the crossing budgets leave. A chip tree that cannot reach the pins equally must add the difference to the budgets of the crossings concerned. ``hclk`` reaches the fabric-side registers with a mean of 75 ps at SS and is not balanced against ``clk``, since every crossing between them is synchronized.
+
+Both resets are asynchronous at the pins, synchronized inside the block and distributed by the chip to every copy. They must be held low for at least 40 ``clk`` cycles (``rst_n``) and 10 ``hclk`` cycles (``hresetn``).
+
+.. list-table:: Each reset alone, at the ports
+   :header-rows: 1
+
+   * - reset
+     - ports
+   * - ``rst_n``
+     - ``ul_out`` carries invalid words while it is low, and incoming bins and basis samples are dropped; afterwards the copy is in bypass until the register file's bundle arrives and a new symbol tag applies it. The AHB port and the register values are not affected.
+   * - ``hresetn``
+     - the AHB port accepts no transfer while it is low and returns to its reset values; the bus and basis ports keep running with the configuration in use, and the reset values are applied at the next symbol tag after the reset ends.
+
+Scan
+----
+
+Each copy has nine scan chains, shifted with ``scan_en`` high at up to 200 MHz (5 ns in the ``shift`` mode). The chains are stitched by location, so their order differs between builds, and the chip's test program must take it from the build's chain report.
+
+.. list-table:: Scan chains of one copy
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk``
+     - 1,153 each, 1,154 in chain 3
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 184
+
+The two ``reset_sync`` flop pairs are not on a chain. After a shift, functional operation starts with both resets.
 
 Hand-off views
 --------------
@@ -46,7 +103,18 @@ Hand-off views
 ``make views`` writes, from the final database:
 
 * ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps and obstructions on every layer used;
-* ``pimc_SS.lib``, ``pimc_TT.lib`` and ``pimc_FF.lib``: timing models, each written in a session with one corner loaded, from the mission-mode SDC read without its ``set_driving_cell`` lines, so that no port driver is counted into the arcs;
-* ``pimc.v``, ``pimc_CORNER.spef`` and ``pimc.sdc``: the netlist, the extracted parasitics and the constraints as the flow read them.
+* ``pimc_SS.lib``, ``pimc_TT.lib`` and ``pimc_FF.lib``: the late timing models, each written in a session with one corner loaded, from the mission-mode SDC read without its ``set_driving_cell`` lines, so that no port driver is counted into the arcs;
+* ``pimc_SS_early.lib``, ``pimc_TT_early.lib`` and ``pimc_FF_early.lib``: the early models of the same cell, written in the same sessions;
+* ``pimc.v``, ``pimc_CORNER.spef`` and ``pimc.sdc``: the netlist, the extracted parasitics and the constraints as the flow read them;
+* ``final.gds``: the filled layout, streamed with the platform's layer map.
+
+A chip reads the late model of a corner with ``read_liberty -max`` for setup and the early model of the same corner with ``read_liberty -min`` for hold. The two contain the same setup and hold checks at the inputs and the same clock arcs, and differ only in the clock-to-output delays and output transitions, which in the early model are moved to the earliest arrival at each port. ``write_timing_model`` writes only the late arrival, so a chip that reads the late model alone times hold on ``ul_out`` 13 to 33 ps and on ``ahb_hrdata`` 139 to 342 ps too kindly. The early tables are the late ones moved by a constant, so they are exact at the port's own load and follow the late driver's slope elsewhere.
+
+The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. On run R11 it passes. No check of the project reads the LEF abstract, the GDS as a chip would place it, ``pimc.sdc`` or the early arcs of ``ahb_hrdata`` and ``scan_out``; these views are unchecked.
 
 The views are written by the flow and are not committed.
+
+Estimates
+---------
+
+The platform's SRAM model has only a typical timing view, so every path into or out of an SRAM is timed with that view at each corner and a derate of 10%, and its figures are estimates. The same holds for the SRAMs' power (2.0 mW each at SS, as the specification assumes) in the power and IR drop figures.

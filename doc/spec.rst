@@ -385,23 +385,35 @@ A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits th
 
 **Clock.** ``clk`` enters on the south edge east of the south SRAM row, over logic rows, so the root buffer sits at the pin. A trunk runs north to a balanced tree. The farthest sink is about 360 um of wire away. The insertion budget at the slow corner is below.
 
-.. list-table:: Clock insertion budget, SS
+.. list-table:: Clock insertion budget, SS, with the path to the latest sink of run R11 (``make clock-report``, no derates)
    :header-rows: 1
 
    * - stage
      - budget (ps)
+     - R11 (ps)
    * - root buffer at the pin
      - 30
-   * - trunk to the band centre, about 150 um on M5 with two repeaters
+     - 22.7
+   * - trunk to the band centre, about 150 um on M5, with a bank of repeaters and a branch driver
      - 80
-   * - three balanced branch levels
-     - 110
-   * - leaf buffers and clock gates
-     - 80
+     - 107.0
+   * - delay cells that balance the gated and free branches
+     - 
+     - 80.7
+   * - clock gate
+     - 
+     - 27.6
+   * - balanced branch and leaf levels below the gate (three)
+     - 190
+     - 102.2
    * - margin
      - 50
+     - 9.8
    * - total
      - 350
+     - 340.2
+
+The first plan counted the gates and the balancing inside the branch levels. The trunk takes 27 ps more than planned, and the balancing cells bring every branch to the latest one, so the margin left at SS is 9.8 ps. Every register and SRAM clock pin is held to 45 ps of slew on the placement's parasitics when the tree is built, so that the routed tree stays under the 60 ps limit (37.8 ps worst in R11).
 
 Skew must stay under 80 ps at the slow corner. Power and IR drop are judged at the slow corner with 2.0 mW per SRAM.
 

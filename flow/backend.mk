@@ -106,7 +106,8 @@ check-backend-bad: $(FLOW_BUILD_DIR)/cts.odb $(FLOW_BUILD_DIR)/route_global.odb 
 	  status=$$?; grep -h "FLOW-ERROR" $(FLOW_LOGS)/backend_bad_overflow.log | head -2; \
 	  if [ $$status -eq 0 ] || ! grep -q "FLOW-ERROR: global routing left an overflow" $(FLOW_LOGS)/backend_bad_overflow.log; then \
 	    echo "check-backend-bad: overflow was not caught"; exit 1; fi
-	@cp $(FLOW_BUILD_DIR)/route_global.odb $(BACKEND_BAD)/route.odb
+	@rm -f $(BACKEND_BAD)/eco.spef
+	@cp $(FLOW_BUILD_DIR)/route_global.odb $(BACKEND_BAD)/eco.odb
 	@FLOW_BUILD_DIR=$(BACKEND_BAD) $(OPENROAD) -no_init -exit flow/finish.tcl > $(FLOW_LOGS)/backend_bad_unrouted.log 2>&1; \
 	  status=$$?; grep -h "FLOW-ERROR" $(FLOW_LOGS)/backend_bad_unrouted.log | head -2; \
 	  if [ $$status -eq 0 ] || ! grep -q "FLOW-ERROR: the final database has no detailed routes" $(FLOW_LOGS)/backend_bad_unrouted.log; then \

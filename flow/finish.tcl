@@ -3,7 +3,12 @@ source flow/settings_backend.tcl
 source flow/lib.tcl
 source flow/report.tcl
 
-open_backend $build_dir/eco.odb $build_dir/eco.spef
+set parasitics $build_dir/eco.spef
+if {![file exists $parasitics]} {
+  flow_error "the ECO stage left no parasitics $parasitics"
+  set parasitics placement
+}
+open_backend $build_dir/eco.odb $parasitics
 
 # final database, DEF and netlist, all before extraction, which drops the router's patches
 save_stage final

@@ -127,3 +127,25 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,678
      - 58.8%
      - ``r08_first_full_pass.rst``
+   * - R11
+     - GDS from the R06 placement: tree with slew-bounded leaves, routing, one ECO round, full sign-off run with every check passing
+     - +10.1
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,449
+     - 12,724
+     - 58.9%
+     - ``r11_r12_closure.rst``
+   * - R12
+     - clean rebuild by ``make signoff``, stopped at the ECO stage (RSZ-0074); placement and route equal to R06 and R11
+     - +3.3
+     - 0
+     - -6.5
+     - 0
+     - 0 (router)
+     - 94,262
+     - 12,705
+     - 58.8%
+     - ``r11_r12_closure.rst``

@@ -4,47 +4,49 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 ![routed pimc](doc/images/final.png)
 
-The picture shows the routed design of run R08 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
+The picture shows the routed design of run R11 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
 
-**Status: not signed off.** The design has been taken to GDS once (run R08) and the sign-off command has been run on it in full: SIGNOFF OPEN, 25 checks passed, with slack, clocks and electrical open. The RTL is frozen. The misses are listed in `signoff/pending` with their figures.
+**Status: sign-off checks all pass on run R11, not yet signed off from a clean rebuild.** The full sign-off run on the R11 database, recorded in `runs/signoff.csv`, has every check passing with `signoff/pending` empty, and every own script passes. R11 was built from the cached R06 placement, which a clean rebuild (R12) reproduced exactly; R12 itself stopped at the ECO stage before that stage's fixes, so `make signoff` has not yet run end to end from a clean checkout with the final scripts. The RTL is frozen.
 
 ## Targets and measured results
 
-Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks.
+Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. Run R11 used the scripts of commit c066ee6 (flow) on the R06 placement; its sign-off run is `build/signoff/pimc_r11`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +0.8 ps at SS (worst of all corners and both modes), TNS 0 | R08, sign-off run `build/signoff/pimc` |
-| hold at SS, TT and FF, both modes | >= 0 | -14.6 ps at FF and -3.1 ps at TT on one input path (`bas_valid`), met elsewhere; listed in `signoff/pending` | R08 |
-| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 345.7 ps, 74.3 ps (own script, no derates; 332.7 ps and 70.9 ps in the flow's derated measure) | R08 |
-| clock-pin slew at TT | at most 60 ps | 345.7 ps, 74.3 ps (own script, no derates; 332.7 ps and 70.9 ps in the flow's derated measure)SLEW | R08 |
-| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.91% on VDD, 0.79% on VSS, fed at the chip's M8 straps every 20 um (integration document) | R08 |
-| power, workload at SS | | 63.0 mW | R08 |
-| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps; hold off by up to 29.6 ps at SS, 22.1 at TT, 18.0 at FF; listed in `signoff/pending` | R08 |
+| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +10.1 ps at SS (worst of all corners and both modes), TNS 0 | R11, c066ee6 |
+| hold at SS, TT and FF, both modes | >= 0 | +2.9 ps at FF, +8.6 ps at TT, +12.3 ps at SS; port registers +10.2 ps at FF, the flow's own figure within 0.5 ps of it | R11, c066ee6 |
+| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 340.2 ps, 72.3 ps (own script, no derates; TT 284.6 and 61.2, FF 263.7 and 61.6) | R11, c066ee6 |
+| clock-pin slew | at most 60 ps at TT | 35.6 ps at TT (37.8 at SS, 36.1 at FF), no pin over 60 ps at any corner or mode | R11, c066ee6 |
+| data slew and capacitance | Liberty and SDC limits | met at every corner | R11, c066ee6 |
+| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.94% (5.9 mV), fed at the chip's M8 straps every 20 um (integration document) | R11, c066ee6 |
+| power, workload at SS | | 63.2 mW, of which 51.2 mW in the SRAMs (an estimate, from their typical-only view and the stated 2.0 mW each) | R11, c066ee6 |
+| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps, hold within 5.2 ps at SS, TT and FF, with early models read by `-min` | R11, c066ee6 |
 | bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload` |
 | cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload` |
 | FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload` |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R08 sign-off run |
-| cells | about 52,000 planned | 85,358 after placement, 94,118 routed (without fill) | R06, R08 |
-| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.8% routed | R06, R08 |
-| die | ratio 1.6 at 56% placed | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
-| SLVT share (`make slvt-share`) | at most 32% | 2.2% | R08 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R11 sign-off run |
+| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R11 sign-off run |
+| cells | about 52,000 first planned, corrected to the measured count | 85,358 after placement, 94,449 routed (without fill) | R06, R11 |
+| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.9% routed | R06, R11 |
+| die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
+| SLVT share (`make slvt-share`) | at most 32% | 2.6% | R11, c066ee6 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R11, c066ee6 |
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree, routing on M2 to M7, the ECO stages, fill, GDS and the hand-off views; the full sign-off run in both modes at every corner.
+Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the full sign-off run with every check passing on R11; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, and the back-end bad cases).
 
-Open: the items in `signoff/pending`, each with its figure: hold at one input port register at FF and TT, clock-pin slew at TT on 27 pins, data slew on 28 pins (0.3256 ns against 0.32), and the two-instance comparison on hold. Two attempts at a second ECO stage for the first three made the tree and timing worse and were dropped (runs R09 and R10); the fix belongs in the tree and the repair of the next full run.
+Open: `make signoff` from a clean checkout with the final scripts (a run of about four hours). The clean rebuild R12 reproduced the placement and route of R11 exactly and stopped at the ECO stage on an error that the final scripts handle. Until that run passes, the design is not signed off.
 
 ## Known weaknesses
 
-- Setup slack at SS is under 1 ps on the own-bin subtract multipliers and the accumulator lanes, so a rebuild whose placement differs can miss.
-- The two-instance comparison fails on hold: `write_timing_model` writes one arc for each output, the late one, so a top timing hold across the boundary on the Liberty views is optimistic by up to 34 ps at SS. Setup agrees within 4 ps. Until the views carry early arcs, hold across copies must be timed flat, where the bus paths have about 300 ps of hold slack.
-- Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), a bit of the trailing-zero count of the solver's aligner (proved by Yosys induction to change no output), and the FFT front clock gate's enable stuck at 1 (believed to change no output, not proved).
-- The reset runs observe the applied configuration only through BYPASS and ANTENNA (STALE counts); FORGET, LOADING and FFT_SCALE after a reset are checked by read-back only.
-- The scan shift simulation ends with both resets, 24 bus words in bypass and one register read, not with a processed symbol.
-- The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates.
-- The flow times its two corners in one session, so its port budgets at FF count from the slow corner's reference pin, which hid the hold miss at `bas_valid` (34 ps of difference).
+- The margins are thin: setup +10.1 ps at SS, hold +2.9 ps at FF, and clock insertion 9.8 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
+- The ECO stage repairs setup by Vt swap and sizing only, and skips a `repair_design` that stops on a net whose global route misses pins (RSZ-0074), because the resizer reads the incremental global routes. In R11 the round had no slew or capacitance miss to repair, which the extraction after it showed.
+- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus; the early arcs of `ahb_hrdata` and `scan_out` are checked by no test.
+- Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
+- The reset runs and the scan return play cases outside the timing contract to stay short (bins about 4,500 cycles after the last sample, an RB revisited within one symbol); the model predicts this behaviour and the RTL agrees with it. A FORGET error of a few LSB would not be seen there.
+- The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates, as are the power and IR drop figures, which rest on 2.0 mW per SRAM.
 
 ## Tools
 
@@ -56,12 +58,13 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-tests, unit benches, the four-state run, the bench, `signoff` on the function checks, the flow through global placement, the floorplan checks and `signoff --early` |
+| `make test` | the test command that CI runs: model self-tests, unit benches, the four-state run, the bench, the mutant proofs, `signoff` on the function checks, the flow through global placement, the floorplan checks and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the twelve bench runs |
 | `make place` | synthesis, floorplan, power grid, scan, global placement, stitching and repaired placement |
 | `make gds views` | clock tree, routing, the ECO stages, final database, GDS and the hand-off views |
-| `make signoff` | every level from the committed files to GDS and the views, the full sign-off run and the project's own checks, each also on its bad input (several hours) |
+| `make signoff` | every level from the committed files to GDS and the views, the full sign-off run and the project's own checks, each also on its bad input (about four hours) |
+| `make formal` | the sequential equivalence proofs of the two surviving mutants that change no output |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 Documents: `doc/spec.rst` (specification, floorplan and clocking), `doc/interface.rst` (ports, registers, timing contract), `doc/integration.rst` (chip supply straps, placement of the copies, hand-off views), `doc/design_review.rst` (review findings and their cover), `runs/` (run table and records).
