@@ -35,6 +35,8 @@ The chip provides horizontal M8 straps over the row of copies:
 
 The crossings are the block's feed points in the sign-off IR drop analysis. ``scripts/power_sources.py`` (``make power-sources``) finds them on the block's database at this pitch and writes ``signoff/pimc.power.toml``, which the sign-off configuration includes. The M8 straps themselves, M9 and the bumps are the chip's and are left out of the block's drop: a chip analysis adds their drop on top.
 
+Under the bench's sustained workload at SS, one copy draws 63.2 mW, of which 51.2 mW is in the SRAMs, and its static drop from these feed points is 0.94% (5.9 mV) at worst (run R11). Both figures rest on the SRAMs' typical-only view and the specification's 2.0 mW each, so they are estimates.
+
 Clocks and resets
 -----------------
 
