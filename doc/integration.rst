@@ -104,7 +104,7 @@ Hand-off views
 
 ``make views`` writes, from the final database:
 
-* ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps and obstructions on every layer used;
+* ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps and obstructions on every layer used (in the R11 abstract, each of the 64 ``ul_out`` pins lies on the east edge at its ``ul_in`` pin's height and layer, M4, as read once from the file; no standing check reads it);
 * ``pimc_SS.lib``, ``pimc_TT.lib`` and ``pimc_FF.lib``: the late timing models, each written in a session with one corner loaded, from the mission-mode SDC read without its ``set_driving_cell`` lines, so that no port driver is counted into the arcs;
 * ``pimc_SS_early.lib``, ``pimc_TT_early.lib`` and ``pimc_FF_early.lib``: the early models of the same cell, written in the same sessions;
 * ``pimc.v``, ``pimc_CORNER.spef`` and ``pimc.sdc``: the netlist, the extracted parasitics and the constraints as the flow read them;
@@ -112,7 +112,7 @@ Hand-off views
 
 A chip reads the late model of a corner with ``read_liberty -max`` for setup and the early model of the same corner with ``read_liberty -min`` for hold. The two contain the same setup and hold checks at the inputs and the same clock arcs, and differ only in the clock-to-output delays and output transitions, which in the early model are moved to the earliest arrival at each port. ``write_timing_model`` writes only the late arrival, so a chip that reads the late model alone times hold on ``ul_out`` 13 to 33 ps and on ``ahb_hrdata`` 139 to 342 ps too kindly. The early tables are the late ones moved by a constant, so they are exact at the port's own load and follow the late driver's slope elsewhere.
 
-The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. On run R11 it passes. No check of the project reads the LEF abstract, the GDS as a chip would place it, ``pimc.sdc`` or the early arcs of ``ahb_hrdata`` and ``scan_out``; these views are unchecked.
+The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. On run R11 it passes. No standing check of the project reads the LEF abstract, the GDS as a chip would place it, ``pimc.sdc`` or the early arcs of ``ahb_hrdata`` and ``scan_out``; these views are unchecked.
 
 The views are written by the flow and are not committed.
 
