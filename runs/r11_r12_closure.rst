@@ -134,7 +134,11 @@ The first full sign-off run on the R11 database (``make signoff``, with R08's ro
 
   fail pending/*: nothing fails under the pending row pimc:slack: remove the row
 
-With the rows removed, the run was repeated with ``--record`` (``build/signoff/pimc_r11``), whose figures are in ``runs/signoff.csv``. Setup WNS is +10.1 ps at SS, hold WNS +2.9 ps at FF and +8.6 ps at TT, the worst clock-pin slew 35.6 ps at TT, clk latency 301.2 ps and skew 69.8 ps in the sign-off's measure, IR drop 0.94%, power 63.2 mW at SS, and DRC, LVS and routing are clean.
+With the rows removed, the run was repeated with ``--record`` (``build/signoff/pimc_r11``, 32 minutes at ``-j 8``), whose figures are in ``runs/signoff.csv``::
+
+  SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ Setup WNS is +10.1 ps at SS, hold WNS +2.9 ps at FF and +8.6 ps at TT, the worst clock-pin slew 35.6 ps at TT, clk latency 301.2 ps and skew 69.8 ps in the sign-off's measure, IR drop 0.94%, power 63.2 mW at SS, and DRC, LVS and routing are clean.
 
 The own checks in the same ``make signoff``: utilization 58.9%, clock insertion 340.2 ps and skew 72.3 ps at SS (TT 284.6 and 61.2, FF 263.7 and 61.6), worst clock-pin slew 37.8 ps at SS with no pin over 60 ps at any corner or mode, SLVT share 2.6%, the scan shift simulation with its processed symbol, the four-state run, and the two-instance comparison (setup within 4.4 ps, hold within 5.2 ps at every corner) pass, and each bad input was caught except the unrouted case of the back-end checks. That case had copied the global route to ``route.odb``, while the final stage reads ``eco.odb`` and its SPEF, so the session stopped on a missing file before the check it exists for. It now copies the database to ``eco.odb``, and the final stage reports missing ECO parasitics as a flow error and goes on to the route check, which then catches it::
 

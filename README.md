@@ -6,7 +6,7 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 The picture shows the routed design of run R11 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
 
-**Status: sign-off checks all pass on run R11, not yet signed off from a clean rebuild.** The full sign-off run on the R11 database, recorded in `runs/signoff.csv`, has every check passing with `signoff/pending` empty, and every own script passes. R11 was built from the cached R06 placement, which a clean rebuild (R12) reproduced exactly; R12 itself stopped at the ECO stage before that stage's fixes, so `make signoff` has not yet run end to end from a clean checkout with the final scripts. The RTL is frozen.
+**Status: SIGNOFF PASS on run R11, not yet from a clean rebuild.** The full sign-off run on the R11 database (`signoff run signoff/pimc.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF PASS with `signoff/pending` empty, and every own script passes. R11 was built from the cached R06 placement, which the clean rebuild R12 reproduced exactly together with the R11 route; R12 itself stopped at the ECO stage before that stage's fixes, so `make signoff` has not yet run end to end from a clean checkout with the final scripts, and the design is not declared signed off until it has. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -35,7 +35,7 @@ Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertain
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the full sign-off run with every check passing on R11; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, and the back-end bad cases).
+Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the full sign-off run on R11 (SIGNOFF PASS); the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, and the back-end bad cases).
 
 Open: `make signoff` from a clean checkout with the final scripts (a run of about four hours). The clean rebuild R12 reproduced the placement and route of R11 exactly and stopped at the ECO stage on an error that the final scripts handle. Until that run passes, the design is not signed off.
 
