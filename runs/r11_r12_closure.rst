@@ -145,4 +145,6 @@ The own checks in the same ``make signoff``: utilization 58.9%, clock insertion 
   FLOW-ERROR: the ECO stage left no parasitics build/flow/bad_backend/eco.spef
   FLOW-ERROR: the final database has no detailed routes
 
+With that fix the final stage was run again (its figures unchanged) and ``make check-backend-bad`` caught all four cases.
+
 Not met against the aims of the closure work: setup after the ECO stage is +10.1 ps, just at the +10 ps aim, because Vt swap and sizing alone resized only four cells; insertion before routing was 327 to 340 ps in the flow's measure against the 330 ps aim, and the balancing cells and the trunk take 188 ps of the 340 ps to the latest sink (specification, Clock). The own-bin datapath's distance to the bus pins was not measured; its paths are no longer among the worst, which are in the solver and the FFT products.
