@@ -199,3 +199,38 @@ power-sources-bad:
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL power_sources: VDD" $(CHECKS_DIR)/power_sources/bad.log; then \
 	    echo "power-sources-bad: the missing VDD straps were not caught"; exit 1; fi; \
 	  echo "power-sources-bad: the script fails as expected"
+
+# where the own-bin datapath sits against the bus pins and where the worst setup paths run (a report, no bar)
+DATAPATH_DB ?= $(FLOW_BUILD_DIR)/final.odb
+DATAPATH_SPEF ?= $(FLOW_BUILD_DIR)/final.spef
+
+.PHONY: datapath-report
+datapath-report:
+	@mkdir -p $(CHECKS_DIR)/datapath_report
+	@DATAPATH_DB=$(DATAPATH_DB) DATAPATH_SPEF=$(DATAPATH_SPEF) $(OPENROAD) -no_init -exit scripts/datapath_report.tcl \
+	  > $(CHECKS_DIR)/datapath_report/SS.log 2>&1; status=$$?; \
+	  sed -n '/^ul_in/,$$p' $(CHECKS_DIR)/datapath_report/SS.log; grep -h "^FAIL\|^Error" $(CHECKS_DIR)/datapath_report/SS.log; \
+	  [ $$status -eq 0 ] && grep -q "^datapath_report: done" $(CHECKS_DIR)/datapath_report/SS.log
+
+# the LEF abstract against the netlist's ports, the pin edges and layers, the bus alignment, straps and obstructions
+LEF_VIEW ?= $(FLOW_BUILD_DIR)/views/pimc.lef
+LEF_NETLIST ?= $(FLOW_BUILD_DIR)/views/pimc.v
+DIE_SIZE := $(shell awk '/^set die_width /{w=$$3} /^set die_height /{h=$$3} END{print w, h}' flow/settings.tcl)
+
+.PHONY: check-lef check-lef-bad
+check-lef:
+	@python3 scripts/check_lef.py $(LEF_VIEW) $(LEF_NETLIST) --die $(DIE_SIZE)
+
+# each mutated copy must fail with its own miss
+check-lef-bad:
+	@rm -rf $(CHECKS_DIR)/lef_bad && mkdir -p $(CHECKS_DIR)/lef_bad
+	@python3 tests/cases/lef_check/mutate.py $(LEF_VIEW) $(CHECKS_DIR)/lef_bad > $(CHECKS_DIR)/lef_bad/cases.txt
+	@status=0; while IFS="$$(printf '\t')" read -r name miss; do \
+	  if python3 scripts/check_lef.py $(CHECKS_DIR)/lef_bad/$$name.lef $(LEF_NETLIST) --die $(DIE_SIZE) \
+	      > $(CHECKS_DIR)/lef_bad/$$name.log 2>&1; then \
+	    echo "check-lef-bad: $$name passed"; status=1; \
+	  elif ! grep -qF "$$miss" $(CHECKS_DIR)/lef_bad/$$name.log; then \
+	    echo "check-lef-bad: $$name failed without '$$miss'"; status=1; \
+	  else echo "check-lef-bad: $$name caught ($$miss)"; fi; \
+	done < $(CHECKS_DIR)/lef_bad/cases.txt; \
+	[ -s $(CHECKS_DIR)/lef_bad/cases.txt ] || { echo "check-lef-bad: no case"; status=1; }; exit $$status

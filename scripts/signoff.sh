@@ -46,6 +46,9 @@ floorplan_lane() {
   step xcheck make xcheck
   step xcheck_bad make xcheck-bad
   step backend_bad make check-backend-bad
+  step lef_abstract make check-lef
+  step lef_abstract_bad make check-lef-bad
+  step datapath_report make datapath-report
 }
 
 scan_lane() {
