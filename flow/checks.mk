@@ -118,32 +118,36 @@ compare-instances:
 	  VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) COMPARE_DIR=$(COMPARE_DIR) CORNERS="$(CHECK_CORNERS)" COMPARE_LIMIT=$(COMPARE_LIMIT) \
 	  bash scripts/compare_instances/run.sh
 
-# the check must fail at setup alone on a slow late view whose clock to ul_out[5] delays are 10% too long, and at
-# hold alone on a slow early view whose same delays are 10% too short
+# the check must fail at setup alone on a slow late view whose clock to ul_out[5] delays are 10% too long, at
+# hold alone on a slow early view whose same delays are 10% too short, and at hold alone on a slow early view whose
+# clock to ahb_hrdata[3] delays are 10% too short
 COMPARE_BAD_DIR = $(COMPARE_DIR)/bad
 COMPARE_BAD_EARLY_DIR = $(COMPARE_DIR)/bad_early
+COMPARE_BAD_HRDATA_DIR = $(COMPARE_DIR)/bad_early_hrdata
 SS_VIEW_LIB = $(subst CORNER,SS,$(VIEW_LIB))
 SS_VIEW_EARLY_LIB = $(subst CORNER,SS,$(VIEW_EARLY_LIB))
 
-# folder, view scaled, view copied as it is, factor, and the only check that may fail
+# folder, view scaled, view copied as it is, factor, the only check that may fail, the view's pin, the instance
+# pin that must fail (as a pattern), its group and the group's size
 define compare_bad
 	@mkdir -p $(1)
-	@$(PYTHON) tests/cases/compare_instances/scale_arc.py --lib $(VIEWS_DIR)/$(2) --pin "ul_out[5]" --factor $(4) \
+	@$(PYTHON) tests/cases/compare_instances/scale_arc.py --lib $(VIEWS_DIR)/$(2) --pin "$(6)" --factor $(4) \
 	  --out $(1)/$(2)
 	@cp $(VIEWS_DIR)/$(3) $(1)/$(3)
 	@VIEWS_DIR=$(VIEWS_DIR) MODEL_VIEWS_DIR=$(1) VIEW_LIB=$(VIEW_LIB) VIEW_EARLY_LIB=$(VIEW_EARLY_LIB) \
 	  VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_SPEF) STA=$(STA) COMPARE_DIR=$(1) CORNERS=SS COMPARE_LIMIT=$(COMPARE_LIMIT) \
 	  bash scripts/compare_instances/run.sh > $(1)/run.log 2>&1; status=$$?; \
-	  grep "^SS\|ul_in\[5\]\|^Error" $(1)/run.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "^FAIL compare_instances: SS $(5) through u_east/ul_in\[5\]:" $(1)/run.log \
-	    || grep "^FAIL" $(1)/run.log | grep -qv "^FAIL compare_instances: SS $(5) through u_east/ul_in\[5\]:" \
-	    || ! grep -q "^SS  *$(5)  *64 " $(1)/run.log; then \
-	    echo "compare-instances-bad: ul_out[5] scaled by $(4) in $(2) was not caught at $(5) alone"; exit 1; fi
+	  grep "^SS\|$(7)\|^Error" $(1)/run.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAIL compare_instances: SS $(5) through $(7):" $(1)/run.log \
+	    || grep "^FAIL" $(1)/run.log | grep -qv "^FAIL compare_instances: SS $(5) through $(7):" \
+	    || ! grep -q "^SS  *$(5)  *$(8)  *$(9) " $(1)/run.log; then \
+	    echo "compare-instances-bad: $(6) scaled by $(4) in $(2) was not caught at $(5) alone"; exit 1; fi
 endef
 
 compare-instances-bad:
-	$(call compare_bad,$(COMPARE_BAD_DIR),$(SS_VIEW_LIB),$(SS_VIEW_EARLY_LIB),1.1,setup)
-	$(call compare_bad,$(COMPARE_BAD_EARLY_DIR),$(SS_VIEW_EARLY_LIB),$(SS_VIEW_LIB),0.9,hold)
+	$(call compare_bad,$(COMPARE_BAD_DIR),$(SS_VIEW_LIB),$(SS_VIEW_EARLY_LIB),1.1,setup,ul_out[5],u_east/ul_in\[5\],ul_in,64)
+	$(call compare_bad,$(COMPARE_BAD_EARLY_DIR),$(SS_VIEW_EARLY_LIB),$(SS_VIEW_LIB),0.9,hold,ul_out[5],u_east/ul_in\[5\],ul_in,64)
+	$(call compare_bad,$(COMPARE_BAD_HRDATA_DIR),$(SS_VIEW_EARLY_LIB),$(SS_VIEW_LIB),0.9,hold,ahb_hrdata[3],u_west/ahb_hrdata\[3\],ahb_hrdata,32)
 	@echo "compare-instances-bad: the check fails as expected"
 
 # the early model writer must stop on a slow late model with the ul_out[5] arc moved to hclk and the ul_out[6]

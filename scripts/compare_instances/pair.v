@@ -5,7 +5,9 @@ module pimc_pair (
   input  wire        hresetn,
   input  wire        scan_en,
   input  wire [63:0] ul_in,
-  output wire [63:0] ul_out
+  output wire [63:0] ul_out,
+  output wire [31:0] hrdata,
+  output wire [8:0]  scan_out
 );
 
   wire [63:0] boundary;
@@ -17,7 +19,9 @@ module pimc_pair (
     .hresetn (hresetn),
     .scan_en (scan_en),
     .ul_in   (ul_in),
-    .ul_out  (boundary)
+    .ul_out  (boundary),
+    .ahb_hrdata (hrdata),
+    .scan_out   (scan_out)
   );
 
   pimc u_east (

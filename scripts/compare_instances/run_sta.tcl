@@ -36,9 +36,10 @@ if {$mode eq "flat"} {
 }
 read_sdc scripts/compare_instances/pair.sdc
 
-# worst setup and hold path into each east bus pin
-# the paths are found through the instance pins, because the top's nets reach no leaf pin when the copies are flat
-set boundary [get_pins u_east/ul_in*]
+# worst setup and hold path through each east bus pin, and through each register read data and scan output of the
+# west copy; the paths are found through the instance pins, because the top's nets reach no leaf pin when the
+# copies are flat
+set boundary [concat [get_pins u_east/ul_in*] [get_pins u_west/ahb_hrdata*] [get_pins u_west/scan_out*]]
 set handle [open $table.tmp w]
 puts $handle "pin\tcheck\tslack_ps\tstartpoint\tendpoint"
 set missing 0
