@@ -221,7 +221,7 @@ LEF_VIEW ?= $(FLOW_BUILD_DIR)/views/pimc.lef
 LEF_NETLIST ?= $(FLOW_BUILD_DIR)/views/pimc.v
 DIE_SIZE := $(shell awk '/^set die_width /{w=$$3} /^set die_height /{h=$$3} END{print w, h}' flow/settings.tcl)
 
-.PHONY: check-lef check-lef-bad
+.PHONY: check-lef check-lef-bad check-lef-selftest
 check-lef:
 	@python3 scripts/check_lef.py $(LEF_VIEW) $(LEF_NETLIST) --die $(DIE_SIZE)
 
@@ -238,3 +238,10 @@ check-lef-bad:
 	  else echo "check-lef-bad: $$name caught ($$miss)"; fi; \
 	done < $(CHECKS_DIR)/lef_bad/cases.txt; \
 	[ -s $(CHECKS_DIR)/lef_bad/cases.txt ] || { echo "check-lef-bad: no case"; status=1; }; exit $$status
+
+# the LEF check on a small abstract written for it, good and mutated, without the flow (run in CI)
+check-lef-selftest:
+	@$(MAKE) --no-print-directory check-lef LEF_VIEW=tests/cases/lef_check/small.lef \
+	  LEF_NETLIST=tests/cases/lef_check/small.v DIE_SIZE="20 200"
+	@$(MAKE) --no-print-directory check-lef-bad LEF_VIEW=tests/cases/lef_check/small.lef \
+	  LEF_NETLIST=tests/cases/lef_check/small.v DIE_SIZE="20 200" CHECKS_DIR=build/ci/lef_selftest

@@ -149,3 +149,14 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,705
      - 58.8%
      - ``r11_r12_closure.rst``
+   * - R13
+     - release run: ``make signoff`` from a clean checkout of 72522e3, SIGNOFF PASS and every own check passing, 142 minutes; equal to R11 at every stage
+     - +10.1
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,449
+     - 12,724
+     - 58.9%
+     - ``r13_release.rst``

@@ -65,6 +65,7 @@ unit_lane() {
 formal_lane() {
   step formal make formal
   step formal-bad make formal-bad
+  step check-lef-selftest make check-lef-selftest
 }
 
 flow_lane &
@@ -74,7 +75,7 @@ done
 wait
 
 # every step counts, and a step that did not run is a failure
-steps=(model xcheck xcheck-bad bench bench-selftest signoff-function "${units[@]}" formal formal-bad
+steps=(model xcheck xcheck-bad bench bench-selftest signoff-function "${units[@]}" formal formal-bad check-lef-selftest
   flow check-floorplan check-floorplan-bad check-flow-bad signoff-early)
 count=0
 failures=""

@@ -17,6 +17,8 @@ foreach file [list $database $::env(DATAPATH_SPEF)] {
 
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1140
+# clk and hclk have no common period; their crossings are not timed here
+suppress_message STA 1010
 foreach lib [concat [corner_libs $vt_flavours $corner] [list $sram_lib]] {
   read_liberty [timing_view $lib]
 }

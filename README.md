@@ -4,46 +4,64 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 ![routed pimc](doc/images/final.png)
 
-The picture shows the routed design of run R11 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
+The picture shows the routed design of the release run R13 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
 
-**Status: SIGNOFF PASS on run R11, not yet from a clean rebuild.** The full sign-off run on the R11 database (`signoff run signoff/pimc.toml --record`, figures in `runs/signoff.csv`) gave SIGNOFF PASS with `signoff/pending` empty, and every own script passes. R11 was built from the cached R06 placement, which the clean rebuild R12 reproduced exactly together with the R11 route; R12 itself stopped at the ECO stage before that stage's fixes, so `make signoff` has not yet run end to end from a clean checkout with the final scripts, and the design is not declared signed off until it has. The RTL is frozen.
+**Status: release 1.0, signed off.** `make signoff` from a clean checkout of commit 72522e3 (release run R13, 142 minutes) built every level from the committed files to GDS and the hand-off views, and gave SIGNOFF PASS with `signoff/pending` empty; all 15 steps of the project's own checks passed. The RTL is frozen.
 
 ## Targets and measured results
 
-Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. Run R11 used the scripts of commit c066ee6 (flow) on the R06 placement; its sign-off run is `build/signoff/pimc_r11`.
+Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of the release run R13 (`make signoff` from a clean checkout of commit 72522e3, sign-off run in `build/signoff/pimc`), which repeated run R11 exactly at every stage (run record R13).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +10.1 ps at SS (worst of all corners and both modes), TNS 0 | R11, c066ee6 |
-| hold at SS, TT and FF, both modes | >= 0 | +2.9 ps at FF, +8.6 ps at TT, +12.3 ps at SS; port registers +10.2 ps at FF, the flow's own figure within 0.5 ps of it | R11, c066ee6 |
-| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 340.2 ps, 72.3 ps (own script, no derates; TT 284.6 and 61.2, FF 263.7 and 61.6) | R11, c066ee6 |
-| clock-pin slew | at most 60 ps at TT | 35.6 ps at TT (37.8 at SS, 36.1 at FF), no pin over 60 ps at any corner or mode | R11, c066ee6 |
-| data slew and capacitance | Liberty and SDC limits | met at every corner | R11, c066ee6 |
-| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.94% (5.9 mV), fed at the chip's M8 straps every 20 um (integration document) | R11, c066ee6 |
-| power, workload at SS | | 63.2 mW, of which 51.2 mW in the SRAMs (an estimate, from their typical-only view and the stated 2.0 mW each) | R11, c066ee6 |
-| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps, hold within 5.2 ps at SS, TT and FF, with early models read by `-min` | R11, c066ee6 |
-| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload` |
-| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload` |
-| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload` |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R11 sign-off run |
-| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R11 sign-off run |
-| cells | about 52,000 first planned, corrected to the measured count | 85,358 after placement, 94,449 routed (without fill) | R06, R11 |
-| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.9% routed | R06, R11 |
+| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +10.1 ps at SS (worst of all corners and both modes), TNS 0 | R13, 72522e3 |
+| hold at SS, TT and FF, both modes | >= 0 | +2.9 ps at FF, +8.6 ps at TT, +12.3 ps at SS; port registers +10.2 ps at FF in the flow's own session a corner, as in the sign-off (R11 record) | R13, 72522e3 |
+| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 340.2 ps, 72.3 ps (own script, no derates; TT 284.6 and 61.2, FF 263.7 and 61.6) | R13, 72522e3 |
+| clock-pin slew | at most 60 ps at TT | 35.6 ps at TT (37.8 at SS, 36.1 at FF), no pin over 60 ps at any corner or mode | R13, 72522e3 |
+| data slew and capacitance | Liberty and SDC limits | met at every corner | R13, 72522e3 |
+| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.94% (5.9 mV), fed at the chip's M8 straps every 20 um (integration document) | R13, 72522e3 |
+| power, workload at SS | | 63.2 mW, of which 51.2 mW in the SRAMs (an estimate, from their typical-only view and the stated 2.0 mW each) | R13, 72522e3 |
+| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps, hold within 5.2 ps at SS, TT and FF, with early models read by `-min` | R13, 72522e3 |
+| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R13 |
+| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R13 |
+| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R13 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R13, 72522e3 |
+| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R13, 72522e3 |
+| cells | about 52,000 first planned, corrected to the measured count | 85,358 after placement, 94,449 routed (without fill) | R13, 72522e3 (R06 and R11 equal) |
+| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.9% routed | R13, 72522e3 |
 | die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
-| SLVT share (`make slvt-share`) | at most 32% | 2.6% | R11, c066ee6 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R11, c066ee6 |
+| SLVT share (`make slvt-share`) | at most 32% | 2.6% | R13, 72522e3 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R13, 72522e3 |
+
+## Release 1.0
+
+Release 1.0 is commit 72522e3. Its release run R13 was `make signoff` from a clean clone of that commit, with `build/` linked to an empty folder and an empty `HOME` (run record R13):
+
+- SIGNOFF PASS, 27 checks passed; not applicable: `lock` (a clone without the locked limits beside it; `signoff lock` on this checkout gives LOCK PASS), `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels`, `faults` and `record` (which wrote `runs/signoff.csv`).
+- Every own check passed on the same database: utilization, clock insertion, skew and slew at every corner and mode, SLVT share, the scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, and the bad input of each.
+- Each stage repeated run R11 exactly, so the documents' R11 figures are the release's.
+
+Signed off: everything in the targets table above, at the specification's limits, with `signoff/pending` empty.
+
+Still open, with the reason:
+
+- Aims of the closure work that the release only just meets or misses, though no limit is missed: setup after the ECO stage is +10.1 ps against the +10 ps aim (Vt swap and sizing resized only four cells), and clock insertion before routing was 327 to 340 ps against the 330 ps aim (the trunk and the balancing cells take 188 ps of the 340 ps to the latest sink). Both would need a rebuilt tree stage and a new run.
+- The own-bin subtract multipliers sit 20 to 61 um below the bus pins' span instead of near them (`make datapath-report`). Their worst setup slack is 21.5 ps and the worst paths are elsewhere, so this limits nothing; holding them nearer needs a placement region and a new placement.
+- Figures that rest on the platform's typical-only SRAM view (paths that touch an SRAM, power, IR drop) are estimates.
+
+Commits after 72522e3 change no design or flow input. They add `make check-lef` (the LEF abstract), the `ahb_hrdata` and `scan_out` paths of the two-instance comparison and `make datapath-report`, all three run on the R13 database and views and passing (each check also fails on its bad inputs), and bring the documents to the release run. These additions join `make signoff` from then on, so a clean run of the newest commit has not been made.
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the full sign-off run on R11 (SIGNOFF PASS); the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, and the back-end bad cases).
+Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the release run R13 from a clean checkout (SIGNOFF PASS); the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, and the back-end bad cases).
 
-Open: `make signoff` from a clean checkout with the final scripts (a run of about four hours). The clean rebuild R12 reproduced the placement and route of R11 exactly and stopped at the ECO stage on an error that the final scripts handle. Until that run passes, the design is not signed off.
+Open: the items of the release section above.
 
 ## Known weaknesses
 
 - The margins are thin: setup +10.1 ps at SS, hold +2.9 ps at FF, and clock insertion 9.8 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
-- The ECO stage repairs setup by Vt swap and sizing only, and skips a `repair_design` that stops on a net whose global route misses pins (RSZ-0074), because the resizer reads the incremental global routes. In R11 the round had no slew or capacitance miss to repair, which the extraction after it showed.
-- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus; the early arcs of `ahb_hrdata` and `scan_out` are checked by no test.
+- The ECO stage repairs setup by Vt swap and sizing only, and skips a `repair_design` that stops on a net whose global route misses pins (RSZ-0074), because the resizer reads the incremental global routes. In R11 and R13 the round had no slew or capacitance miss to repair, which the extraction after it showed.
+- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF (within 2.8 ps on R13); a chip load outside that range is not compared.
 - Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
 - The reset runs and the scan return play cases outside the timing contract to stay short (bins about 4,500 cycles after the last sample, an RB revisited within one symbol); the model predicts this behaviour and the RTL agrees with it. A FORGET error of a few LSB would not be seen there.
 - The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates, as are the power and IR drop figures, which rest on 2.0 mW per SRAM.
@@ -58,7 +76,7 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-tests, unit benches, the four-state run, the bench, the mutant proofs, `signoff` on the function checks, the flow through global placement, the floorplan checks and `signoff --early` |
+| `make test` | the test command that CI runs: model self-tests, unit benches, the four-state run, the bench, the mutant proofs, the LEF check on its own small abstract, `signoff` on the function checks, the flow through global placement, the floorplan checks and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the twelve bench runs |
 | `make place` | synthesis, floorplan, power grid, scan, global placement, stitching and repaired placement |
@@ -66,6 +84,10 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 | `make signoff` | every level from the committed files to GDS and the views, the full sign-off run and the project's own checks, each also on its bad input (about four hours) |
 | `make formal` | the sequential equivalence proofs of the two surviving mutants that change no output |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-lef` | holds the LEF abstract to the ports, pin edges and layers, bus alignment, straps and obstructions (`make check-lef-bad` for its bad inputs) |
+| `make compare-instances` | times two abutted copies on the Liberty views and flat, at SS, TT and FF |
+| `make clock-report` | clock insertion, skew and clock-pin slew at every corner and mode |
+| `make datapath-report` | where the own-bin datapath sits against the bus pins, and where the worst setup paths run (a report) |
 
 Documents: `doc/spec.rst` (specification, floorplan and clocking), `doc/interface.rst` (ports, registers, timing contract), `doc/integration.rst` (chip supply straps, placement of the copies, hand-off views), `doc/design_review.rst` (review findings and their cover), `runs/` (run table and records).
 
