@@ -63,7 +63,7 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - The clock pin sat over an SRAM at the south centre, and the farthest sink gave 310 to 370 ps of insertion against 350.
      - minor
      - The clock pin lands over logic rows east of the south row with the root buffer at the pin; the specification budgets insertion by stage.
-     - floorplan check (clock pin position); ``make clock-report`` on the release run R13: 340.2 ps insertion and 72.3 ps skew at SS, within 350 and 80
+     - floorplan check (clock pin position); ``make clock-report`` on the release run R14: 340.2 ps insertion and 72.3 ps skew at SS, within 350 and 80
    * - DR-11
      - Hold buffers on the SRAM inputs (about 6,900) were not in the area budget.
      - minor
@@ -73,7 +73,7 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - Synchronously reset registers behind a gate whose enable is low kept X after reset.
      - minor
      - The synchronized reset is ORed into the enable of every clock gate in front of registers it resets.
-     - ``make xcheck``, the four-state Icarus run after reset, and its bad run ``make xcheck-bad`` (both in CI and in the release run R13)
+     - ``make xcheck``, the four-state Icarus run after reset, and its bad run ``make xcheck-bad`` (both in CI and in the release run R14)
    * - DR-13
      - FORGET and LOADING applied at each write-back or solve made the first affected RB depend on crossing latency; FFT_SCALE could split a symbol's branches.
      - minor

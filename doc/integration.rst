@@ -10,7 +10,7 @@ The eight copies stand side by side in one row, all in the same orientation (R0)
 
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en`` and the AHB port enter on the south edge, the basis ports on the north edge. Each copy has its own AHB select, basis inputs and scan chains.
 
-Each crossing is a register-to-register path from a copy's ``ul_out`` register to the next copy's first ``ul_in`` register, within one ``clk`` period (904.224 ps). The interface document splits it evenly: a copy's ``ul_out`` is valid at most 452 ps after its mean clock arrival, and its ``ul_in`` registers need the data at most 452 ps after theirs, with a hold budget of 0 ps on both sides. The budgets count from the mean arrival at the copy's registers, so they hold as long as the chip delivers ``clk`` to the pins of neighbouring copies with equal latency. On the final database of the release run R13 (equal to R11), timed with two abutted copies flat and with extracted parasitics, every path through the east copy's ``ul_in`` pins has at least 404.8 ps of setup slack (at SS) and 123.5 ps of hold slack (at FF) (``make compare-instances``).
+Each crossing is a register-to-register path from a copy's ``ul_out`` register to the next copy's first ``ul_in`` register, within one ``clk`` period (904.224 ps). The interface document splits it evenly: a copy's ``ul_out`` is valid at most 452 ps after its mean clock arrival, and its ``ul_in`` registers need the data at most 452 ps after theirs, with a hold budget of 0 ps on both sides. The budgets count from the mean arrival at the copy's registers, so they hold as long as the chip delivers ``clk`` to the pins of neighbouring copies with equal latency. On the final database of the release run R14 (equal to R11 and R13), timed with two abutted copies flat and with extracted parasitics, every path through the east copy's ``ul_in`` pins has at least 404.8 ps of setup slack (at SS) and 123.5 ps of hold slack (at FF) (``make compare-instances``).
 
 Supply
 ------
@@ -35,14 +35,14 @@ The chip provides horizontal M8 straps over the row of copies:
 
 The crossings are the block's feed points in the sign-off IR drop analysis. ``scripts/power_sources.py`` (``make power-sources``) finds them on the block's database at this pitch and writes ``signoff/pimc.power.toml``, which the sign-off configuration includes. The M8 straps themselves, M9 and the bumps are the chip's and are left out of the block's drop: a chip analysis adds their drop on top.
 
-Under the bench's sustained workload at SS, one copy draws 63.2 mW, of which 51.2 mW is in the SRAMs, and its static drop from these feed points is 0.94% (5.9 mV) at worst (release run R13). Both figures rest on the SRAMs' typical-only view and the specification's 2.0 mW each, so they are estimates.
+Under the bench's sustained workload at SS, one copy draws 63.2 mW, of which 51.2 mW is in the SRAMs, and its static drop from these feed points is 0.94% (5.9 mV) at worst (release run R14). Both figures rest on the SRAMs' typical-only view and the specification's 2.0 mW each, so they are estimates.
 
 Clocks and resets
 -----------------
 
-``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the registers of the release run R13, without derates, is:
+``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the registers of the release run R14, without derates, is:
 
-.. list-table:: ``clk`` latency from the pin, run R13 (``make clock-report``)
+.. list-table:: ``clk`` latency from the pin, run R14 (``make clock-report``)
    :header-rows: 1
 
    * - corner
@@ -104,7 +104,7 @@ Hand-off views
 
 ``make views`` writes, from the final database:
 
-* ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps as pins and obstructions on every layer used (``make check-lef`` holds it to the netlist's ports, each pin's edge and layer, every ``ul_out`` bit at its ``ul_in`` bit's height and layer, the straps and the obstructions; on the R13 abstract it passes);
+* ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps as pins and obstructions on every layer used (``make check-lef`` holds it to the netlist's ports, each pin's edge and layer, every ``ul_out`` bit at its ``ul_in`` bit's height and layer, the straps and the obstructions; on the R14 abstract it passes);
 * ``pimc_SS.lib``, ``pimc_TT.lib`` and ``pimc_FF.lib``: the late timing models, each written in a session with one corner loaded, from the mission-mode SDC read without its ``set_driving_cell`` lines, so that no port driver is counted into the arcs;
 * ``pimc_SS_early.lib``, ``pimc_TT_early.lib`` and ``pimc_FF_early.lib``: the early models of the same cell, written in the same sessions;
 * ``pimc.v``, ``pimc_CORNER.spef`` and ``pimc.sdc``: the netlist, the extracted parasitics and the constraints as the flow read them;
@@ -112,7 +112,7 @@ Hand-off views
 
 A chip reads the late model of a corner with ``read_liberty -max`` for setup and the early model of the same corner with ``read_liberty -min`` for hold. The two contain the same setup and hold checks at the inputs and the same clock arcs, and differ only in the clock-to-output delays and output transitions, which in the early model are moved to the earliest arrival at each port. ``write_timing_model`` writes only the late arrival, so a chip that reads the late model alone times hold on ``ul_out`` 13 to 33 ps and on ``ahb_hrdata`` 139 to 342 ps too kindly. The early tables are the late ones moved by a constant, so they are exact at the port's own load and follow the late driver's slope elsewhere.
 
-The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins and through the west copy's ``ahb_hrdata`` and ``scan_out`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. The ``ahb_hrdata`` and ``scan_out`` ports of the pair carry loads from 2 to 40 fF over their bits, so that the early tables are compared away from the block's own port load. On the views of the release run R13 the bus agrees within 4.4 ps at setup and 5.2 ps at hold, ``ahb_hrdata`` within 2.5 ps and ``scan_out`` within 2.8 ps. No standing check of the project reads the GDS as a chip would place it or ``pimc.sdc``; these views are unchecked.
+The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins and through the west copy's ``ahb_hrdata`` and ``scan_out`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. The ``ahb_hrdata`` and ``scan_out`` ports of the pair carry loads from 2 to 40 fF over their bits, so that the early tables are compared away from the block's own port load. On the views of the release run R14 the bus agrees within 4.4 ps at setup and 5.2 ps at hold, ``ahb_hrdata`` within 2.5 ps and ``scan_out`` within 2.8 ps. No standing check of the project reads the GDS as a chip would place it or ``pimc.sdc``; these views are unchecked.
 
 The views are written by the flow and are not committed.
 

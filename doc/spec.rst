@@ -385,7 +385,7 @@ A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits th
 
 **Clock.** ``clk`` enters on the south edge east of the south SRAM row, over logic rows, so the root buffer sits at the pin. A trunk runs north to a balanced tree. The farthest sink is about 360 um of wire away. The insertion budget at the slow corner is below.
 
-.. list-table:: Clock insertion budget, SS, with the path to the latest sink of runs R11 and R13 (``make clock-report``, no derates, equal in both)
+.. list-table:: Clock insertion budget, SS, with the path to the latest sink of runs R11, R13 and R14 (``make clock-report``, no derates, equal in all three)
    :header-rows: 1
 
    * - stage

@@ -150,7 +150,7 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 58.8%
      - ``r11_r12_closure.rst``
    * - R13
-     - release run: ``make signoff`` from a clean checkout of 72522e3, SIGNOFF PASS and every own check passing, 142 minutes; equal to R11 at every stage
+     - ``make signoff`` from a clean checkout of 72522e3, SIGNOFF PASS and every own check passing, 142 minutes; equal to R11 at every stage
      - +10.1
      - 0
      - +2.9
@@ -160,3 +160,14 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,724
      - 58.9%
      - ``r13_release.rst``
+   * - R14
+     - release run of 1.0: ``make signoff`` from a clean checkout of aa6a23b, SIGNOFF PASS (28 checks passed) and every own check passing, 145 minutes; equal to R13 at every stage
+     - +10.1
+     - 0
+     - +2.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 94,449
+     - 12,724
+     - 58.9%
+     - ``r14_release.rst``

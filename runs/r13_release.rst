@@ -1,7 +1,7 @@
-R13: release run, ``make signoff`` from a clean checkout
-========================================================
+R13: ``make signoff`` from a clean checkout of 72522e3
+=====================================================
 
-Run R13 is the release run of Erinome-PIMC 1.0: ``make signoff`` from a clean clone of commit 72522e3, with ``build/`` linked to an empty folder under ``/var/cache``, an empty ``HOME`` and ``SIGNOFF_ARGS=--record``. It started at 01:56:56 and ended at 04:18:58 UTC on 2026-12-25 (142 minutes, 648 minutes of processor time), with exit status 0. Threads were pinned as in R11: 4 for the tree, repair and ECO sessions, 8 for detailed routing and ``-j 8`` for the sign-off command.
+Run R13 was the first end-to-end ``make signoff`` from a clean clone of commit 72522e3, with ``build/`` linked to an empty folder under ``/var/cache``, an empty ``HOME`` and ``SIGNOFF_ARGS=--record``. It started at 01:56:56 and ended at 04:18:58 UTC on 2026-12-25 (142 minutes, 648 minutes of processor time), with exit status 0. Threads were pinned as in R11: 4 for the tree, repair and ECO sessions, 8 for detailed routing and ``-j 8`` for the sign-off command.
 
 Time by stage
 -------------
@@ -57,6 +57,12 @@ Sign-off
 
 The ``lock`` check is not applicable in a clone that has no copy of the locked limits beside it. The limits of the checkout were compared separately with ``signoff lock`` (``LOCK PASS``, 0 of 1 locked files changed). ``record`` wrote the run's 16 figures to ``runs/signoff.csv``, which equals the file from R11.
 
+The sign-off command was then run once more on the R13 database with the release bars, from the project's own checkout, where the locked limits are compared (``signoff run signoff/pimc.toml --release -j 8 --out build/signoff/release``, 28 minutes)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table:: Figures of the sign-off run
    :header-rows: 1
 
@@ -99,7 +105,7 @@ Utilization 58.9%; clock insertion and skew at SS 340.2 and 72.3 ps (TT 284.6 an
 Checks added after the release commit
 -------------------------------------
 
-Three checks were written after 72522e3 and run on the R13 database and views from the checkout that adds them. They are part of ``make signoff`` from then on, but were not part of the release run itself.
+Three checks were written after 72522e3 and run on the R13 database and views from the checkout that adds them. They are part of ``make signoff`` from commit aa6a23b, whose clean run is R14, the release run of 1.0.
 
 * ``make check-lef`` reads the LEF abstract: 339 signal pins on their edges (64 west, 64 east, 102 north, 109 south), every ``ul_out`` bit at its ``ul_in`` bit's height on M4, 16 VDD and 16 VSS straps on M7 over the die's height, obstructions on M1 to M7. It passes; ``make check-lef-bad`` catches each of six mutated copies with its own miss.
 * ``make compare-instances`` also times the west copy's ``ahb_hrdata`` and ``scan_out`` at the pair's ports, with loads from 2 to 40 fF over the bits. At SS, TT and FF, ``ahb_hrdata`` agrees within 2.5 ps and ``scan_out`` within 2.8 ps, setup and hold; the bus as before. A slow early view with the ``ahb_hrdata[3]`` delays 10% short fails at hold through that pin alone (25.9 ps).

@@ -4,42 +4,42 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 ![routed pimc](doc/images/final.png)
 
-The picture shows the routed design of the release run R13 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
+The picture shows the routed design of the release run R14 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
 
-**Status: release 1.0, signed off.** `make signoff` from a clean checkout of commit 72522e3 (release run R13, 142 minutes) built every level from the committed files to GDS and the hand-off views, and gave SIGNOFF PASS with `signoff/pending` empty; all 15 steps of the project's own checks passed. The RTL is frozen.
+**Status: release 1.0, signed off.** `make signoff` from a clean checkout of the release commit aa6a23b (release run R14, 145 minutes) built every level from the committed files to GDS and the hand-off views, and gave SIGNOFF PASS (28 checks passed) with `signoff/pending` empty; all 18 steps of the project's own checks passed. The RTL is frozen.
 
 ## Targets and measured results
 
-Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of the release run R13 (`make signoff` from a clean checkout of commit 72522e3, sign-off run in `build/signoff/pimc`), which repeated run R11 exactly at every stage (run record R13).
+Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of the release run R14 (`make signoff` from a clean checkout of commit aa6a23b, sign-off run in `build/signoff/pimc`), which repeated runs R13 and R11 exactly at every stage (run records R13 and R14).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +10.1 ps at SS (worst of all corners and both modes), TNS 0 | R13, 72522e3 |
-| hold at SS, TT and FF, both modes | >= 0 | +2.9 ps at FF, +8.6 ps at TT, +12.3 ps at SS; port registers +10.2 ps at FF in the flow's own session a corner, as in the sign-off (R11 record) | R13, 72522e3 |
-| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 340.2 ps, 72.3 ps (own script, no derates; TT 284.6 and 61.2, FF 263.7 and 61.6) | R13, 72522e3 |
-| clock-pin slew | at most 60 ps at TT | 35.6 ps at TT (37.8 at SS, 36.1 at FF), no pin over 60 ps at any corner or mode | R13, 72522e3 |
-| data slew and capacitance | Liberty and SDC limits | met at every corner | R13, 72522e3 |
-| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.94% (5.9 mV), fed at the chip's M8 straps every 20 um (integration document) | R13, 72522e3 |
-| power, workload at SS | | 63.2 mW, of which 51.2 mW in the SRAMs (an estimate, from their typical-only view and the stated 2.0 mW each) | R13, 72522e3 |
-| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps, hold within 5.2 ps at SS, TT and FF, with early models read by `-min` | R13, 72522e3 |
-| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R13 |
-| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R13 |
-| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R13 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R13, 72522e3 |
-| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R13, 72522e3 |
-| cells | about 52,000 first planned, corrected to the measured count | 85,358 after placement, 94,449 routed (without fill) | R13, 72522e3 (R06 and R11 equal) |
-| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.9% routed | R13, 72522e3 |
+| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +10.1 ps at SS (worst of all corners and both modes), TNS 0 | R14, aa6a23b |
+| hold at SS, TT and FF, both modes | >= 0 | +2.9 ps at FF, +8.6 ps at TT, +12.3 ps at SS; port registers +10.2 ps at FF in the flow's own session a corner, as in the sign-off (R11 record) | R14, aa6a23b |
+| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 340.2 ps, 72.3 ps (own script, no derates; TT 284.6 and 61.2, FF 263.7 and 61.6) | R14, aa6a23b |
+| clock-pin slew | at most 60 ps at TT | 35.6 ps at TT (37.8 at SS, 36.1 at FF), no pin over 60 ps at any corner or mode | R14, aa6a23b |
+| data slew and capacitance | Liberty and SDC limits | met at every corner | R14, aa6a23b |
+| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.94% (5.9 mV), fed at the chip's M8 straps every 20 um (integration document) | R14, aa6a23b |
+| power, workload at SS | | 63.2 mW, of which 51.2 mW in the SRAMs (an estimate, from their typical-only view and the stated 2.0 mW each) | R14, aa6a23b |
+| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps, hold within 5.2 ps at SS, TT and FF, with early models read by `-min` | R14, aa6a23b |
+| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R14 |
+| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R14 |
+| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R14 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R14, aa6a23b |
+| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R14, aa6a23b |
+| cells | about 52,000 first planned, corrected to the measured count | 85,358 after placement, 94,449 routed (without fill) | R14, aa6a23b (R06, R11 and R13 equal) |
+| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.9% routed | R14, aa6a23b |
 | die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
-| SLVT share (`make slvt-share`) | at most 32% | 2.6% | R13, 72522e3 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R13, 72522e3 |
+| SLVT share (`make slvt-share`) | at most 32% | 2.6% | R14, aa6a23b |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R14, aa6a23b |
 
 ## Release 1.0
 
-Release 1.0 is commit 72522e3. Its release run R13 was `make signoff` from a clean clone of that commit, with `build/` linked to an empty folder and an empty `HOME` (run record R13):
+Release 1.0 is commit aa6a23b. Its release run R14 was `make signoff` from a clean clone of that commit, with `build/` linked to an empty folder and an empty `HOME` (run record R14):
 
-- SIGNOFF PASS, 27 checks passed; not applicable: `lock` (a clone without the locked limits beside it; `signoff lock` on this checkout gives LOCK PASS), `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels`, `faults` and `record` (which wrote `runs/signoff.csv`).
-- Every own check passed on the same database: utilization, clock insertion, skew and slew at every corner and mode, SLVT share, the scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, and the bad input of each.
-- Each stage repeated run R11 exactly, so the documents' R11 figures are the release's.
+- SIGNOFF PASS, 28 checks passed, among them `lock` (the clone stood beside the locked limits); not applicable: `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels`, `faults` and `record` (which wrote `runs/signoff.csv`, equal to R13's).
+- Every own check passed on the same database (18 steps): utilization, clock insertion, skew and slew at every corner and mode, SLVT share, the scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner on the bus, `ahb_hrdata` and `scan_out`, the LEF abstract, the datapath report, and the bad input of each check.
+- Each stage repeated runs R13 (commit 72522e3) and R11 exactly, so the documents' R11 and R13 figures are the release's. On the R13 database the sign-off command also ran with the release bars (`--release`): SIGNOFF PASS, 29 passed, with `lock` and `record` compared.
 
 Signed off: everything in the targets table above, at the specification's limits, with `signoff/pending` empty.
 
@@ -49,19 +49,19 @@ Still open, with the reason:
 - The own-bin subtract multipliers sit 20 to 61 um below the bus pins' span instead of near them (`make datapath-report`). Their worst setup slack is 21.5 ps and the worst paths are elsewhere, so this limits nothing; holding them nearer needs a placement region and a new placement.
 - Figures that rest on the platform's typical-only SRAM view (paths that touch an SRAM, power, IR drop) are estimates.
 
-Commits after 72522e3 change no design or flow input. They add `make check-lef` (the LEF abstract), the `ahb_hrdata` and `scan_out` paths of the two-instance comparison and `make datapath-report`, all three run on the R13 database and views and passing (each check also fails on its bad inputs), and bring the documents to the release run. These additions join `make signoff` from then on, so a clean run of the newest commit has not been made.
+Commits after aa6a23b change only the README, the documents and the run records, to give the release run's results.
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the release run R13 from a clean checkout (SIGNOFF PASS); the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, and the back-end bad cases).
+Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the release run R14 from a clean checkout (SIGNOFF PASS); the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, and the back-end bad cases).
 
 Open: the items of the release section above.
 
 ## Known weaknesses
 
 - The margins are thin: setup +10.1 ps at SS, hold +2.9 ps at FF, and clock insertion 9.8 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
-- The ECO stage repairs setup by Vt swap and sizing only, and skips a `repair_design` that stops on a net whose global route misses pins (RSZ-0074), because the resizer reads the incremental global routes. In R11 and R13 the round had no slew or capacitance miss to repair, which the extraction after it showed.
-- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF (within 2.8 ps on R13); a chip load outside that range is not compared.
+- The ECO stage repairs setup by Vt swap and sizing only, and skips a `repair_design` that stops on a net whose global route misses pins (RSZ-0074), because the resizer reads the incremental global routes. In R11, R13 and R14 the round had no slew or capacitance miss to repair, which the extraction after it showed.
+- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF (within 2.8 ps on R13 and R14); a chip load outside that range is not compared.
 - Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
 - The reset runs and the scan return play cases outside the timing contract to stay short (bins about 4,500 cycles after the last sample, an RB revisited within one symbol); the model predicts this behaviour and the RTL agrees with it. A FORGET error of a few LSB would not be seen there.
 - The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates, as are the power and IR drop figures, which rest on 2.0 mW per SRAM.
