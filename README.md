@@ -64,6 +64,7 @@ Open: the items of the release section above.
 - The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF (within 2.8 ps on R13 and R14); a chip load outside that range is not compared.
 - Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
 - The reset runs and the scan return play cases outside the timing contract to stay short (bins about 4,500 cycles after the last sample, an RB revisited within one symbol); the model predicts this behaviour and the RTL agrees with it. A FORGET error of a few LSB would not be seen there.
+- No own check reads the GDS as a chip would place the copies, or the hand-off `pimc.sdc`; the sign-off's layout checks read the block's GDS alone (integration document, Hand-off views).
 - The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates, as are the power and IR drop figures, which rest on 2.0 mW per SRAM.
 
 ## Tools
