@@ -93,3 +93,12 @@ max = 20000
 figure = "die_area_um2"
 min = 46290
 max = 46300
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.0
