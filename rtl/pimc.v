@@ -318,97 +318,107 @@ module pimc #(
 
   // SRAMs: capture buffers north, spectrum buffers and record south
   sram_256x128 u_cap0_a (
-    .clk  (clk),
-    .ce   (cap_ce[0]),
-    .we   (cap_we[0]),
-    .addr (cap_addr[0 +: 8]),
-    .wdata(cap_wdata[0 +: 128]),
-    .rdata(cap_rdata[0 +: 128])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (cap_ce[0]),
+    .we         (cap_we[0]),
+    .addr       (cap_addr[0 +: 8]),
+    .wdata      (cap_wdata[0 +: 128]),
+    .rdata      (cap_rdata[0 +: 128])
   );
 
   sram_256x128 u_cap0_b (
-    .clk  (clk),
-    .ce   (cap_ce[1]),
-    .we   (cap_we[1]),
-    .addr (cap_addr[8 +: 8]),
-    .wdata(cap_wdata[128 +: 128]),
-    .rdata(cap_rdata[128 +: 128])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (cap_ce[1]),
+    .we         (cap_we[1]),
+    .addr       (cap_addr[8 +: 8]),
+    .wdata      (cap_wdata[128 +: 128]),
+    .rdata      (cap_rdata[128 +: 128])
   );
 
   sram_256x128 u_cap1_a (
-    .clk  (clk),
-    .ce   (cap_ce[2]),
-    .we   (cap_we[2]),
-    .addr (cap_addr[16 +: 8]),
-    .wdata(cap_wdata[256 +: 128]),
-    .rdata(cap_rdata[256 +: 128])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (cap_ce[2]),
+    .we         (cap_we[2]),
+    .addr       (cap_addr[16 +: 8]),
+    .wdata      (cap_wdata[256 +: 128]),
+    .rdata      (cap_rdata[256 +: 128])
   );
 
   sram_256x128 u_cap1_b (
-    .clk  (clk),
-    .ce   (cap_ce[3]),
-    .we   (cap_we[3]),
-    .addr (cap_addr[24 +: 8]),
-    .wdata(cap_wdata[384 +: 128]),
-    .rdata(cap_rdata[384 +: 128])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (cap_ce[3]),
+    .we         (cap_we[3]),
+    .addr       (cap_addr[24 +: 8]),
+    .wdata      (cap_wdata[384 +: 128]),
+    .rdata      (cap_rdata[384 +: 128])
   );
 
   sram_256x128 u_spec0 (
-    .clk  (clk),
-    .ce   (spec_ce[0]),
-    .we   (spec_we[0]),
-    .addr (spec_addr[0 +: 8]),
-    .wdata(spec_wdata[0 +: 128]),
-    .rdata(spec_rdata[0 +: 128])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (spec_ce[0]),
+    .we         (spec_we[0]),
+    .addr       (spec_addr[0 +: 8]),
+    .wdata      (spec_wdata[0 +: 128]),
+    .rdata      (spec_rdata[0 +: 128])
   );
 
   sram_256x128 u_spec1 (
-    .clk  (clk),
-    .ce   (spec_ce[1]),
-    .we   (spec_we[1]),
-    .addr (spec_addr[8 +: 8]),
-    .wdata(spec_wdata[128 +: 128]),
-    .rdata(spec_rdata[128 +: 128])
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (spec_ce[1]),
+    .we         (spec_we[1]),
+    .addr       (spec_addr[8 +: 8]),
+    .wdata      (spec_wdata[128 +: 128]),
+    .rdata      (spec_rdata[128 +: 128])
   );
 
   generate
     if (NUM_BRANCHES > 2) begin : g_branch2
       sram_256x128 u_cap2_a (
-        .clk  (clk),
-        .ce   (cap_ce[4]),
-        .we   (cap_we[4]),
-        .addr (cap_addr[32 +: 8]),
-        .wdata(cap_wdata[512 +: 128]),
-        .rdata(cap_rdata[512 +: 128])
+        .clk        (clk),
+        .test_enable(scan_en),
+        .ce         (cap_ce[4]),
+        .we         (cap_we[4]),
+        .addr       (cap_addr[32 +: 8]),
+        .wdata      (cap_wdata[512 +: 128]),
+        .rdata      (cap_rdata[512 +: 128])
       );
 
       sram_256x128 u_cap2_b (
-        .clk  (clk),
-        .ce   (cap_ce[5]),
-        .we   (cap_we[5]),
-        .addr (cap_addr[40 +: 8]),
-        .wdata(cap_wdata[640 +: 128]),
-        .rdata(cap_rdata[640 +: 128])
+        .clk        (clk),
+        .test_enable(scan_en),
+        .ce         (cap_ce[5]),
+        .we         (cap_we[5]),
+        .addr       (cap_addr[40 +: 8]),
+        .wdata      (cap_wdata[640 +: 128]),
+        .rdata      (cap_rdata[640 +: 128])
       );
 
       sram_256x128 u_spec2 (
-        .clk  (clk),
-        .ce   (spec_ce[2]),
-        .we   (spec_we[2]),
-        .addr (spec_addr[16 +: 8]),
-        .wdata(spec_wdata[256 +: 128]),
-        .rdata(spec_rdata[256 +: 128])
+        .clk        (clk),
+        .test_enable(scan_en),
+        .ce         (spec_ce[2]),
+        .we         (spec_we[2]),
+        .addr       (spec_addr[16 +: 8]),
+        .wdata      (spec_wdata[256 +: 128]),
+        .rdata      (spec_rdata[256 +: 128])
       );
     end
   endgenerate
 
   sram_256x128 u_record (
-    .clk  (clk),
-    .ce   (rec_ce),
-    .we   (rec_we),
-    .addr (rec_addr),
-    .wdata(rec_wdata),
-    .rdata(rec_rdata)
+    .clk        (clk),
+    .test_enable(scan_en),
+    .ce         (rec_ce),
+    .we         (rec_we),
+    .addr       (rec_addr),
+    .wdata      (rec_wdata),
+    .rdata      (rec_rdata)
   );
 
 endmodule
