@@ -8,8 +8,8 @@ if {![file exists $database]} {
 read_db $database
 
 # logic cells by Vt flavour, without macros, taps, fill and decaps
-set counts [dict create LVT 0 SLVT 0 other 0]
-set areas [dict create LVT 0.0 SLVT 0.0 other 0.0]
+set counts [dict create LVT 0 SLVT 0 RVT 0 other 0]
+set areas [dict create LVT 0.0 SLVT 0.0 RVT 0.0 other 0.0]
 set others {}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -21,6 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set flavour SLVT
   } elseif {[string match *_ASAP7_75t_L $name]} {
     set flavour LVT
+  } elseif {[string match *_ASAP7_75t_R $name]} {
+    set flavour RVT
   } else {
     set flavour other
     dict incr others $name
@@ -36,7 +38,7 @@ if {$total == 0} {
 }
 puts "Vt mix of $database"
 puts [format "%-6s %8s %8s %10s" flavour cells share area_um2]
-foreach flavour {LVT SLVT other} {
+foreach flavour {LVT SLVT RVT other} {
   puts [format "%-6s %8d %7.1f%% %10.1f" $flavour [dict get $counts $flavour] \
     [expr {100.0 * [dict get $counts $flavour] / $total}] [dict get $areas $flavour]]
 }

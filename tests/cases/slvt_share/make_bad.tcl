@@ -1,4 +1,4 @@
-# Generates the bad input of slvt-share-bad: a copy of the database in which LVT logic cells are swapped to
+# Generates the bad input of slvt-share-bad: a copy of the database in which LVT and RVT logic cells are swapped to
 # their SLVT twins, in instance order, until 40% of the logic cells are SLVT.
 read_db $::env(SLVT_DB)
 set db [ord::get_db]
@@ -13,7 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr total
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
-  } elseif {[string match *_ASAP7_75t_L [$master getName]]} {
+  } elseif {[regexp {_ASAP7_75t_[LR]$} [$master getName]]} {
     lappend lvt $inst
   }
 }
@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set swapped 0
 foreach inst $lvt {
   if {$slvt >= $target * $total} break
-  set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+  set twin [$db findMaster [regsub {_[LR]$} [[$inst getMaster] getName] _SL]]
   if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
   $inst swapMaster $twin
   incr slvt
