@@ -105,12 +105,13 @@ module tb_accum;
   );
 
   sram_256x128 u_sram (
-    .clk  (clk),
-    .ce   (rec_ce),
-    .we   (rec_we),
-    .addr (rec_addr),
-    .wdata(rec_wdata),
-    .rdata(rec_rdata)
+    .clk        (clk),
+    .test_enable(1'b0),
+    .ce         (rec_ce),
+    .we         (rec_we),
+    .addr       (rec_addr),
+    .wdata      (rec_wdata),
+    .rdata      (rec_rdata)
   );
 
   reg  [151:0] stim     [0:STIM_DEPTH-1];

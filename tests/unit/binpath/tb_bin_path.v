@@ -146,12 +146,13 @@ module tb_bin_path;
     for (b = 0; b < NUM_BRANCHES; b = b + 1) begin : g_spec
       wire       mine = write & (write_target == b);
       sram_256x128 u_sram (
-        .clk  (clk),
-        .ce   (spec_rd_en | mine | junk_ce),
-        .we   (~spec_rd_en & mine),
-        .addr (spec_rd_en ? spec_rd_addr : mine ? write_addr : junk_addr),
-        .wdata(write_data),
-        .rdata(spec_rdata[128*b +: 128])
+        .clk        (clk),
+        .test_enable(1'b0),
+        .ce         (spec_rd_en | mine | junk_ce),
+        .we         (~spec_rd_en & mine),
+        .addr       (spec_rd_en ? spec_rd_addr : mine ? write_addr : junk_addr),
+        .wdata      (write_data),
+        .rdata      (spec_rdata[128*b +: 128])
       );
     end
   endgenerate
@@ -159,12 +160,13 @@ module tb_bin_path;
   wire rec_mine = write & (write_target == 2'd3);
 
   sram_256x128 u_record (
-    .clk  (clk),
-    .ce   (fetch_en | rec_mine | junk_ce),
-    .we   (~fetch_en & rec_mine),
-    .addr (fetch_en ? fetch_addr : rec_mine ? write_addr : ~junk_addr),
-    .wdata(write_data),
-    .rdata(rec_rdata)
+    .clk        (clk),
+    .test_enable(1'b0),
+    .ce         (fetch_en | rec_mine | junk_ce),
+    .we         (~fetch_en & rec_mine),
+    .addr       (fetch_en ? fetch_addr : rec_mine ? write_addr : ~junk_addr),
+    .wdata      (write_data),
+    .rdata      (rec_rdata)
   );
 
   // checks

@@ -114,12 +114,13 @@ module tb_fft #(
   generate
     for (g = 0; g < 2 * BRANCHES; g = g + 1) begin : cap
       sram_256x128 u_sram (
-        .clk  (clk),
-        .ce   (cap_ce[g]),
-        .we   (cap_we[g]),
-        .addr (cap_addr[8*g +: 8]),
-        .wdata(cap_wdata[128*g +: 128]),
-        .rdata(cap_rdata[128*g +: 128])
+        .clk        (clk),
+        .test_enable(1'b0),
+        .ce         (cap_ce[g]),
+        .we         (cap_we[g]),
+        .addr       (cap_addr[8*g +: 8]),
+        .wdata      (cap_wdata[128*g +: 128]),
+        .rdata      (cap_rdata[128*g +: 128])
       );
     end
 
@@ -128,12 +129,13 @@ module tb_fft #(
       integer w;
 
       sram_256x128 u_sram (
-        .clk  (clk),
-        .ce   (spec_ce[g]),
-        .we   (spec_we[g]),
-        .addr (spec_addr[8*g +: 8]),
-        .wdata(spec_wdata[128*g +: 128]),
-        .rdata(spec_rdata[128*g +: 128])
+        .clk        (clk),
+        .test_enable(1'b0),
+        .ce         (spec_ce[g]),
+        .we         (spec_we[g]),
+        .addr       (spec_addr[8*g +: 8]),
+        .wdata      (spec_wdata[128*g +: 128]),
+        .rdata      (spec_rdata[128*g +: 128])
       );
 
       always @(posedge clk) begin

@@ -132,8 +132,10 @@ yosys -q -l "$out/yosys_dot2.log" \
 # yosys, the wrappers against the kit's Liberty views of the macro and the clock gate
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 for top in sram_256x128 clock_gate sync_2ff reset_sync; do
+  files=$rtl_dir/$top.v
+  [ $top = sram_256x128 ] && files="$files $rtl_dir/clock_gate.v"
   yosys -q -l "$out/yosys_$top.log" \
-    -p "read_liberty -lib $lib_dir/fakeram_256x128.lib; read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; read_slang --top $top $rtl_dir/$top.v; hierarchy -check -top $top; synth -top $top" \
+    -p "read_liberty -lib $lib_dir/fakeram_256x128.lib; read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; read_slang --top $top $files; hierarchy -check -top $top; synth -top $top" \
     > /dev/null 2>&1 || { echo "UNIT FAIL: yosys $top, see $out/yosys_$top.log"; exit 1; }
 done
 echo "yosys wrappers: read and synthesized"

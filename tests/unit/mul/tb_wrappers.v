@@ -15,6 +15,7 @@ module tb_wrappers;
   reg  [7:0]   addr;
   reg  [127:0] wdata;
   wire [127:0] rdata;
+  reg          sram_test_enable;
   reg  [127:0] words [0:255];
   integer      errors;
   integer      gated_edges;
@@ -45,12 +46,13 @@ module tb_wrappers;
   );
 
   sram_256x128 u_sram (
-    .clk  (clk),
-    .ce   (ce),
-    .we   (we),
-    .addr (addr),
-    .wdata(wdata),
-    .rdata(rdata)
+    .clk        (clk),
+    .test_enable(sram_test_enable),
+    .ce         (ce),
+    .we         (we),
+    .addr       (addr),
+    .wdata      (wdata),
+    .rdata      (rdata)
   );
 
   task fail;
@@ -96,6 +98,7 @@ module tb_wrappers;
     enable         = 1'b0;
     test_enable    = 1'b0;
     ce             = 1'b0;
+    sram_test_enable = 1'b0;
     we             = 1'b0;
     addr           = 8'd0;
     wdata          = 128'd0;
@@ -170,6 +173,16 @@ module tb_wrappers;
     #1 if (rdata !== ~words[5])
       fail("sram word not replaced");
     ce = 1'b0;
+
+    // the macro sees no clock edge while ce is low, so the read word holds, unless scan_en opens its gate
+    repeat (2) @(posedge clk);
+    #1 if (rdata !== ~words[5])
+      fail("sram read data lost with ce low");
+    sram_test_enable = 1'b1;
+    @(posedge clk);
+    #1 if (rdata === ~words[5])
+      fail("sram clock not opened by test enable");
+    sram_test_enable = 1'b0;
 
     if (errors == 0)
       $display("UNIT PASS");

@@ -62,12 +62,13 @@ module tb_solver;
   wire [127:0] ram_wdata = bench_own ? bench_wdata : sv_wdata;
 
   sram_256x128 u_ram (
-    .clk  (clk),
-    .ce   (ram_ce),
-    .we   (ram_we),
-    .addr (ram_addr),
-    .wdata(ram_wdata),
-    .rdata(rec_rdata)
+    .clk        (clk),
+    .test_enable(1'b0),
+    .ce         (ram_ce),
+    .we         (ram_we),
+    .addr       (ram_addr),
+    .wdata      (ram_wdata),
+    .rdata      (rec_rdata)
   );
 
   reg  [127:0] vectors [0:MAX_WORDS-1];
