@@ -7,8 +7,10 @@ BACKEND_COMMON = flow/settings_backend.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 # the platform ships no layout for its fake srams and streams them as empty cells
 GDS_ALLOW_EMPTY = fakeram_.*
 
@@ -54,7 +56,7 @@ $(FLOW_BUILD_DIR)/route.odb: $(FLOW_BUILD_DIR)/route.hash
 
 # ECO rounds on the routed database
 $(FLOW_BUILD_DIR)/eco.hash: $(FLOW_BUILD_DIR)/route.odb FORCE
-	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/route.hash flow/eco.tcl $(BACKEND_COMMON)
+	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/route.hash flow/eco.tcl flow/leakage.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco.hash
 	$(call openroad_run,eco,flow/eco.tcl)

@@ -26,10 +26,27 @@ proc centroid {iterms} {
   list [expr {$sum_x / [llength $iterms] / $::dbu}] [expr {$sum_y / [llength $iterms] / $::dbu}]
 }
 
-# srams off the clock while the tree is built
+# each sram's clock gate drives a buffer beside the sram's clock pin, which carries 25 fF, and stands next to it
 set srams [srams]
+set sram_gates {}
 foreach inst $srams {
-  [$inst findITerm clk] disconnect
+  set pin [$inst findITerm clk]
+  set gated [$pin getNet]
+  set driver [expr {$gated eq "NULL" ? "NULL" : [$gated getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    flow_error "sram [$inst getName] is not clocked by a clock gate"
+    continue
+  }
+  set gate [$driver getInst]
+  $pin disconnect
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set outward [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? 1.0 : -1.0}]
+  set name clk_sram_[lsearch $srams $inst]
+  $pin connect [add_buffer $name $tree_cell [expr {$x / $dbu}] [expr {$y / $dbu + $outward}] $gated $name]
+  $gate setLocation [expr {round($x)}] [expr {round($y + 2 * $outward * $dbu)}]
+  $gate setPlacementStatus PLACED
+  dict set sram_gates [$gate getName] 1
 }
 
 # trunk from the pin to the middle of the band
@@ -55,7 +72,6 @@ proc region_of {iterm} {
 set direct {}
 set region_gates {}
 set region_registers {}
-set region_srams {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -68,13 +84,10 @@ foreach iterm $sinks {
     dict lappend region_registers [region_of $iterm] $iterm
   }
 }
-foreach inst $srams {
-  dict lappend region_srams [region_of [$inst findITerm clk]] $inst
-}
 
 # halfway up, a bank of repeaters splits the trunk into parallel strands, each ending on a few branch drivers
 # at the band centre, so the branch level costs no stage of its own
-set regions [lsort -integer -unique [concat [dict keys $region_gates] [dict keys $region_registers] [dict keys $region_srams]]]
+set regions [lsort -integer -unique [concat [dict keys $region_gates] [dict keys $region_registers]]]
 set strands {}
 for {set index 0} {$index < ceil(double([llength $direct] + [llength $regions]) / $strand_fanout)} {incr index} {
   set strand [add_buffer clk_repeater_$index $trunk_cell $trunk_x $trunk_bank $trunk clk_strand_$index]
@@ -106,14 +119,11 @@ foreach region $regions {
   foreach iterm $gates {
     lappend points [lrange [$iterm getAvgXY] 1 2]
   }
-  foreach inst [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}] {
-    lappend points [lrange [[$inst findITerm clk] getAvgXY] 1 2]
-  }
-  set branch [add_buffer clk_feed_$region $trunk_cell $trunk_x $band_centre [next_strand] clk_feed_$region]
+  set branch [add_buffer clk_feed_$region $feed_cell $trunk_x $band_centre [next_strand] clk_feed_$region]
   if {[llength $points]} {
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] / $dbu}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / $dbu}]
-    set feed [add_buffer clk_local_$region $branch_cell $x $y $branch clk_local_$region]
+    set feed [add_buffer clk_local_$region $local_cell $x $y $branch clk_local_$region]
   }
   if {[llength $registers]} {
     lassign [centroid $registers] x y
@@ -123,19 +133,13 @@ foreach region $regions {
     }
     lappend tree_nets $root
   }
+  # an sram's gate and buffer need no tree of their own
   foreach iterm $gates {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
     $iterm connect $feed
-    lappend tree_nets $gated
-  }
-  # an sram takes its own buffer beside its clock pin, so its arrival is balanced like a gate's
-  foreach inst [expr {[dict exists $region_srams $region] ? [dict get $region_srams $region] : {}}] {
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set box [$inst getBBox]
-    set outward [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? 1.0 : -1.0}]
-    set name clk_sram_[lsearch $srams $inst]
-    $pin connect [add_buffer $name $tree_cell [expr {$x / $dbu}] [expr {$y / $dbu + $outward}] $feed $name]
+    if {![dict exists $sram_gates [[$iterm getInst] getName]]} {
+      lappend tree_nets $gated
+    }
   }
 }
 detailed_placement

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/lib.tcl
 source flow/report.tcl
+source flow/leakage.tcl
 
 # ECO on the routed database: timing on the extracted parasitics of the route stage, then rounds of clock
 # balancing, setup and hold repair, each placed among locked cells and routed incrementally, until the slow
@@ -39,9 +40,9 @@ proc eco_needed {state} {
         || [dict get $state max_capacitance_violations] > 0}
 }
 
-# the resizer builds a net's tree from its global route, and stops (RSZ-0074) where the route of a net misses pins;
-# setup is therefore repaired by Vt swap and sizing alone, which keep every net as it is, and a repair that still
-# stops is reported and left to the next round, whose extraction shows what remains
+# the resizer builds a net's tree from its global route, and stops (RSZ-0074) where the route of a net misses pins.
+# The route stage now opens its incremental session ahead of its repairs, so every net's route is current; a repair
+# that still stops is reported and left to the next round, whose extraction shows what remains
 proc eco_repair {args} {
   if {[catch {{*}$args} message]} {
     if {![string match *RSZ-0074* $message]} {
@@ -51,9 +52,21 @@ proc eco_repair {args} {
   }
 }
 
-set state [eco_state]
-dict for {key value} $state {
+# leakage recovery ahead of the rounds, which then repair what it leaves: the RVT masters keep every pin and shape,
+# so no net is routed again for them
+set before [eco_state]
+dict for {key value} $before {
   puts [format "eco before %-26s %s" $key $value]
+}
+set rvt_cells [recover_leakage $leakage_setup_margin $leakage_thresholds $leakage_slew_bound]
+set state [eco_state]
+foreach key {setup_wns_slow_ps hold_wns_fast_ps hold_wns_slow_ps max_slew_violations max_capacitance_violations} {
+  puts [format "eco leakage %-26s %s (was %s)" $key [dict get $state $key] [dict get $before $key]]
+}
+if {[dict get $state hold_wns_fast_ps] < min(0.0, [dict get $before hold_wns_fast_ps])
+    || [dict get $state max_slew_violations] > [dict get $before max_slew_violations]
+    || [dict get $state max_capacitance_violations] > [dict get $before max_capacitance_violations]} {
+  flow_error "leakage recovery broke hold, slew or capacitance"
 }
 set history [list [list 0 $state]]
 
@@ -76,8 +89,8 @@ while {$round < $eco_rounds && [eco_needed $state]} {
     align_port_registers $port_tolerance 1 {}
   }
   if {[dict get $state setup_wns_slow_ps] < $eco_setup_margin} {
-    eco_repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap,sizeup \
-      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+    eco_repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap,sizeup,buffer \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
   }
   eco_repair repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
   # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
@@ -166,6 +179,7 @@ file rename -force $build_dir/eco_round.odb $build_dir/eco.odb
 
 set figures [without_fill [design_figures]]
 dict set figures eco_rounds $round
+dict set figures rvt_cells $rvt_cells
 foreach key {max_slew_violations max_capacitance_violations} {
   dict set figures $key [dict get $state $key]
 }

@@ -46,12 +46,14 @@ if {$step eq "detailed"} {
     }
   }
 
-  # repair on the routes' parasitics, then reroute what moved
+  # repair on the routes' parasitics, then reroute what moved. The incremental session opens ahead of the repairs,
+  # so that the router sees every net they make or change: opened after them, it left the routes of the buffered
+  # and cloned nets as they were, and the ECO stage's resizer later stopped on such a net (RSZ-0074, run R14)
   estimate_parasitics -global_routing
+  global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_buffer_percent
-  global_route -start_incremental
   detailed_placement
   utl::teeStringBegin
   set failed [catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt} message]

@@ -17,7 +17,8 @@ set lef_dir $platform_dir/lef
 # libraries
 set sram_master fakeram_256x128
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
 set sram_lef $lef_dir/$sram_master.lef
 set sram_lib $lib_dir/$sram_master.lib
 
@@ -34,8 +35,9 @@ proc corner_libs {vts corner} {
   return $libs
 }
 
-# the first flavour gives flops, clock buffers and the synthesized logic
-set vt_flavours {LVT SLVT}
+# the first flavour gives flops, clock buffers and the synthesized logic; RVT takes only the cells with setup
+# slack to spare, after routing
+set vt_flavours {LVT SLVT RVT}
 set slvt_max_pct 32
 set slow_libs [concat [corner_libs $vt_flavours SS] [list $sram_lib]]
 set fast_libs [concat [corner_libs $vt_flavours FF] [list $sram_lib]]
@@ -51,8 +53,9 @@ set dont_use_synth {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
-# flops stay LVT and are never resized, and the LVT delay cells, which the xp pattern bars, are freed for hold repair
-set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+# flops stay LVT and are never resized, the LVT delay cells, which the xp pattern bars, are freed for hold repair,
+# and no repair picks an RVT cell
+set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # floorplan
