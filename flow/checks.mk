@@ -245,3 +245,11 @@ check-lef-selftest:
 	  LEF_NETLIST=tests/cases/lef_check/small.v DIE_SIZE="20 200"
 	@$(MAKE) --no-print-directory check-lef-bad LEF_VIEW=tests/cases/lef_check/small.lef \
 	  LEF_NETLIST=tests/cases/lef_check/small.v DIE_SIZE="20 200" CHECKS_DIR=build/ci/lef_selftest
+
+# power by group, threshold voltage and unit, from the sign-off run's per-instance table
+.PHONY: power-report
+power-report:
+	@mkdir -p $(CHECKS_DIR)/power_report
+	@$(PYTHON) scripts/power_report.py pimc=build/signoff/pimc/power/instances.tsv,$(FLOW_BUILD_DIR)/final.v \
+	  > $(CHECKS_DIR)/power_report/power.txt
+	@cat $(CHECKS_DIR)/power_report/power.txt

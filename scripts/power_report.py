@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import os
 import re
 import sys
 import tomllib
@@ -140,6 +141,9 @@ def main():
         table, _, netlist = paths.partition(",")
         if not netlist:
             fail(f"{item} names no netlist")
+        for path in (table, netlist):
+            if not os.path.isfile(path):
+                fail(f"no file {path}")
         runs.append((label or table, read_table(table, adders, netlist_units(netlist))))
 
     labels = [label for label, _ in runs]

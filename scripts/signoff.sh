@@ -73,6 +73,7 @@ signoff_status=$?
 wait
 tail -3 "$logs/signoff.log"
 [ $signoff_status -eq 0 ] || status=1
+step power_report make power-report
 
 echo
 cat "$logs"/*.result > "$logs/summary.txt"
