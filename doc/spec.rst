@@ -362,7 +362,7 @@ While ``rst_n`` is low, ``ul_out`` carries invalid words, and incoming bins and 
 
 The interface document gives the first cycle in which each port accepts a transfer after each reset.
 
-**Scan and clock gating.** Every register except the ``reset_sync`` flops is on a scan chain: eight chains on ``clk`` and one on ``hclk``, none mixing domains and none ending on a synchronizer's first stage, stitched by location after placement with ``SDFHx1`` flops. Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the capture, FFT, accumulator and solver registers and the bus data stages.
+**Scan and clock gating.** Every register except the ``reset_sync`` flops is on a scan chain: eight chains on ``clk`` and one on ``hclk``, none mixing domains and none ending on a synchronizer's first stage, stitched by location after placement with ``SDFHx1`` flops. Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper with their test enable on ``scan_en``. They gate the capture, FFT, accumulator and solver registers and the bus data stages. Each SRAM wrapper also gates its macro's clock with the SRAM's chip enable, so the macro sees a clock edge only in a cycle that reads or writes it, and every edge while ``scan_en`` is high.
 
 Floorplan
 ---------
@@ -422,6 +422,6 @@ Verification
 
 The Python reference model in ``model/`` is bit-exact at the bin level. It writes the testbench's vectors into ``tests/cases`` (``make vectors``). The top-level testbench in ``tb/`` was written from this document and the interface document, and checks the RTL against those vectors. One of its runs is a sustained workload with 624 own bins at one every two cycles among other antennas' bins, and it prints ``FIGURE cycles_per_bin``, ``FIGURE bus_latency_cycles`` and ``FIGURE fft_cycles`` (last basis sample to STATUS.SPECTRA_VALID, read over AHB).
 
-Every simulation of the project uses its own SRAM model, ``tb/models/fakeram_256x128.v``, because the kit's simulation model ORs each write into the old word. In the project's model a write replaces the word, a write cycle reads the old word, and a cycle with ``ce_in`` low leaves the read data undefined.
+The kit's simulation model of the SRAM ORs each write into the old word. The testbench and the unit benches therefore use a copy of it in which a write replaces the word, and the sign-off's simulations use the project's own model, ``tb/models/fakeram_256x128.v``, which does the same. In both, a write cycle reads the old word, and a clock edge with ``ce_in`` low leaves the read data undefined. Because the wrapper gates the macro's clock with ``ce``, such an edge reaches the macro only while ``scan_en`` is high. In functional operation the read data hold the last word read until the next access, and no reader uses them after the cycle that follows its own access.
 
-**RTL freeze.** The RTL in ``rtl/`` is frozen as of the first full back-end run (R08). No report, review finding or failing test of that run called for an RTL change: the paths that were short after the clock tree closed by repair, and the bench, coverage (99.6% of lines, 99.5% of branches) and mutant checks pass on it. Later changes to the design are made as ECOs on the routed database, with the RTL left as it is. From the freeze on, CI runs the coverage check on every landing.
+**RTL freeze.** The RTL in ``rtl/`` is frozen as of the first full back-end run (R08). No report, review finding or failing test of that run called for an RTL change: the paths that were short after the clock tree closed by repair, and the bench, coverage (99.6% of lines, 99.5% of branches) and mutant checks pass on it. Later changes to the design are made as ECOs on the routed database, with the RTL left as it is, unless a report, review finding or failing test calls for an RTL change. Release 1.1 made one: the SRAM wrapper gates its macro's clock, because the sign-off power table of release 1.0 (run R14) charged each SRAM 2.98 mW at its clock pin while its chip enable was high in at most 8.1% of the workload's cycles. From the freeze on, CI runs the coverage check on every landing.

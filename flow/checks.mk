@@ -250,6 +250,6 @@ check-lef-selftest:
 .PHONY: power-report
 power-report:
 	@mkdir -p $(CHECKS_DIR)/power_report
-	@$(PYTHON) scripts/power_report.py pimc=build/signoff/pimc/power/instances.tsv,$(FLOW_BUILD_DIR)/final.v \
+	@$(PYTHON) scripts/power_report.py pimc=build/signoff/pimc/power/instances.tsv,$(FLOW_BUILD_DIR)/final.v,build/signoff/pimc/activity/activity.tcl \
 	  > $(CHECKS_DIR)/power_report/power.txt
 	@cat $(CHECKS_DIR)/power_report/power.txt

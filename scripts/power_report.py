@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of one sign-off run by group, by threshold voltage and by unit, from its per-instance table."""
+"""Power of sign-off runs by group, threshold voltage and unit, and register clocking by unit, from each run's
+per-instance power table, final netlist and activity."""
 
 import argparse
 import collections
@@ -52,40 +53,92 @@ def named_unit(instance):
     return head if head.startswith(("u_", "g_")) else None
 
 
-def netlist_units(path):
-    """Each cell whose name lost its unit takes the unit of the nearest named cell that it drives."""
-    with open(path) as handle:
-        text = handle.read()
-    drivers = {}
-    inputs = {}
-    units = {}
-    pattern = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-    for match in pattern.finditer(text):
-        cell, name, body = match.groups()
-        if cell in ("module", "input", "output", "wire"):
-            continue
-        name = name.lstrip("\\")
-        units[name] = named_unit(name)
-        nets_in = []
-        for pin, nets in re.findall(r"\.(\w+)\((.*?)\)\s*(?=,\s*\.|$)", body, re.S):
-            for net in re.findall(r"\\\S+|[\w\[\]]+", nets):
-                net = net.lstrip("\\")
+class Netlist:
+    """Cells, pin connections and drivers of a flat netlist."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.cells = {}
+        self.pins = {}
+        self.drivers = {}
+        pattern = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+        for match in pattern.finditer(text):
+            cell, name, body = match.groups()
+            if cell in ("module", "input", "output", "wire"):
+                continue
+            name = name.lstrip("\\")
+            self.cells[name] = cell
+            pins = {}
+            for pin, nets in re.findall(r"\.(\w+)\((.*?)\)\s*(?=,\s*\.|$)", body, re.S):
+                pins[pin] = [net.lstrip("\\") for net in re.findall(r"\\\S+|[\w\[\]]+", nets)]
                 if pin in OUTPUT_PINS:
-                    drivers[net] = name
-                else:
-                    nets_in.append(net)
-        inputs[name] = nets_in
-    if not units:
-        fail(f"{path} holds no cell instances")
-    queue = collections.deque(name for name, unit in units.items() if unit)
-    while queue:
-        name = queue.popleft()
-        for net in inputs.get(name, ()):
-            driver = drivers.get(net)
-            if driver is not None and units.get(driver) is None:
-                units[driver] = units[name]
-                queue.append(driver)
-    return units
+                    for net in pins[pin]:
+                        self.drivers[net] = name
+            self.pins[name] = pins
+        if not self.cells:
+            fail(f"{path} holds no cell instances")
+
+    def inputs(self, name):
+        return [net for pin, nets in self.pins[name].items() if pin not in OUTPUT_PINS for net in nets]
+
+    def units(self):
+        """Each cell whose name lost its unit takes the unit of the nearest named cell that it drives."""
+        units = {name: named_unit(name) for name in self.cells}
+        queue = collections.deque(name for name, unit in units.items() if unit)
+        while queue:
+            name = queue.popleft()
+            for net in self.inputs(name):
+                driver = self.drivers.get(net)
+                if driver is not None and units.get(driver) is None:
+                    units[driver] = units[name]
+                    queue.append(driver)
+        return units
+
+    def clock_source(self, net):
+        """The clock gate and the port behind a clock net, through the buffers and inverters of the tree."""
+        gate = None
+        for _ in range(200):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return gate, net
+            cell = self.cells[driver]
+            if cell.startswith("ICG"):
+                gate = gate or driver
+                net = self.pins[driver]["CLK"][0]
+            elif re.match(r"(BUF|INV|CKINV|HB)", cell):
+                net = self.pins[driver]["A"][0]
+            else:
+                return gate, None
+        return gate, None
+
+
+def read_activity(path):
+    rates = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}', line)
+            if match:
+                rates[match.group(1).replace("\\", "")] = float(match.group(2))
+    if not rates:
+        fail(f"{path} holds no activity")
+    return rates
+
+
+def register_clocking(netlist, units, rates):
+    """Registers of each unit, the share behind a clock gate and the share of cycles in which they are clocked."""
+    found = collections.defaultdict(lambda: [0, 0, 0.0])
+    for name, cell in netlist.cells.items():
+        if not re.match(r"(SDF|DFF)", cell) or "CLK" not in netlist.pins[name]:
+            continue
+        gate, port = netlist.clock_source(netlist.pins[name]["CLK"][0])
+        if port not in rates or f"{name}.CLK" not in rates:
+            fail(f"no clock or activity for {name}")
+        entry = found[(unit_of(name, units), port)]
+        entry[0] += 1
+        entry[1] += gate is not None
+        entry[2] += rates[f"{name}.CLK"] / rates[port]
+    return found
 
 
 def unit_of(instance, units):
@@ -93,8 +146,7 @@ def unit_of(instance, units):
     return unit or "(drives no named cell)"
 
 
-def read_table(path, adders, units):
-    netlist = units
+def read_table(path, adders, netlist):
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     flavours = collections.defaultdict(lambda: [0, 0.0])
     units = collections.defaultdict(lambda: [0, 0.0])
@@ -130,21 +182,27 @@ def read_table(path, adders, units):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("tables", nargs="+", help="power/instances.tsv of each run with its final netlist, as LABEL=TABLE,NETLIST")
+    parser.add_argument("tables", nargs="+",
+                        help="each run as LABEL=TABLE,NETLIST,ACTIVITY: power/instances.tsv, the final netlist, activity/activity.tcl")
     parser.add_argument("--limits", default="signoff/pimc.limits.toml")
     args = parser.parse_args()
     adders = macro_adders(args.limits)
 
     runs = []
+    clocking = []
     for item in args.tables:
         label, _, paths = item.rpartition("=")
-        table, _, netlist = paths.partition(",")
-        if not netlist:
-            fail(f"{item} names no netlist")
-        for path in (table, netlist):
+        files = paths.split(",")
+        if len(files) != 3:
+            fail(f"{item} does not name a table, a netlist and an activity file")
+        for path in files:
             if not os.path.isfile(path):
                 fail(f"no file {path}")
-        runs.append((label or table, read_table(table, adders, netlist_units(netlist))))
+        table, netlist_path, activity = files
+        netlist = Netlist(netlist_path)
+        units = netlist.units()
+        runs.append((label or table, read_table(table, adders, units)))
+        clocking.append(register_clocking(netlist, units, read_activity(activity)))
 
     labels = [label for label, _ in runs]
     print("power by group at the sign-off's corner, mW (internal, switching, leakage, total)")
@@ -176,6 +234,18 @@ def main():
     for name in names:
         cells = [run[1][2].get(name, [0, 0.0]) for run in runs]
         print(f"{name:22s}" + "".join(f"{count:>30d} {total:12.3f}" for count, total in cells))
+    print_clocking(labels, clocking)
+
+
+def print_clocking(labels, clocking):
+    print("\nregisters by unit and clock: count, share behind a clock gate, mean share of cycles clocked")
+    keys = sorted({key for found in clocking for key in found}, key=lambda key: (key[1], -max(found.get(key, [0])[0] for found in clocking)))
+    for key in keys:
+        cells = []
+        for found in clocking:
+            count, gated, clocked = found.get(key, [0, 0, 0.0])
+            cells.append(f"{count:>8d} {100.0 * gated / max(count, 1):8.1f}% {100.0 * clocked / max(count, 1):8.1f}%" if count else f"{'':>28s}")
+        print(f"{key[0] + ' ' + key[1]:28s}" + "".join(f"{cell:>32s}" for cell in cells))
 
 
 if __name__ == "__main__":
