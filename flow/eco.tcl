@@ -40,15 +40,33 @@ proc eco_needed {state} {
         || [dict get $state max_capacitance_violations] > 0}
 }
 
-# the resizer builds a net's tree from its global route, and stops (RSZ-0074) where the route of a net misses pins.
-# The route stage now opens its incremental session ahead of its repairs, so every net's route is current; a repair
-# that still stops is reported and left to the next round, whose extraction shows what remains
+# the resizer builds a net's tree from its global route, and stops (RSZ-0074) where it finds a pin of the net off
+# the route. The route stage now opens its incremental session ahead of its repairs, so no net keeps a route from
+# before a repair; the resizer still stops on some nets whose routes reach every pin (run R15), so a repair that
+# stops is reported and left to the next round, whose extraction shows what remains
 proc eco_repair {args} {
   if {[catch {{*}$args} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
     puts "eco: [lindex $args 0] [lindex $args 1] stopped: $message"
+  }
+}
+
+# only new and resized cells move: every other cell is locked while they are legalized
+proc legalize_new {places masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 
@@ -95,21 +113,7 @@ while {$round < $eco_rounds && [eco_needed $state]} {
   eco_repair repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
   # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
   eco_repair repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-
-  # only new and resized cells move: every other cell is locked while they are legalized
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_new $places $masters
   filler_placement $fill_cells
   check_placement -verbose
   global_connect

@@ -83,8 +83,9 @@ set eco_slew_margin 10
 set leakage_setup_margin 20
 set leakage_thresholds {200 120 80}
 set leakage_slew_bound 150
+# the placer fills next to a cell with filler of the cell's own implant, so every flavour in the design needs its own
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
