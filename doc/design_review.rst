@@ -1,7 +1,7 @@
 Erinome-PIMC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands.
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands. The power changes of release 1.1 (the SRAM clock gates, the smaller tree drivers and the leakage recovery to RVT) were reviewed in the same way by a reviewer who had no part in them, before the release run; its six cases are R3-1 to R3-6.
 
 The "covered by" column names the bench run (``+test=...``), the unit test (``tests/unit/...``), the check or the run record that shows the fix.
 
@@ -139,3 +139,34 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - minor
      - Fixed in the specification before the RTL: no own bin is accumulated from the start of a clear until the first new symbol tag after it ends, with no error counted; the same after ``rst_n``.
      - ``test=clear_antenna``, ``test=rb_edges``
+   * - R3-1
+     - The RTL change gating the SRAM clocks was committed before the back-end scripts that build its tree. A clean checkout then reconnected each SRAM clock pin past its new gate to a free-running buffer, so the SRAMs were clocked every cycle and the gates drove nothing.
+     - serious
+     - The tree scripts were committed with the next change, ahead of any release run, and the tree stage stops with a flow error when an SRAM is not clocked by a clock gate.
+     - release run R16 (``make signoff`` from a clean checkout); the power check's SRAM figures
+   * - R3-2
+     - The multiplier unit test synthesized the SRAM wrapper without ``clock_gate.v``, so CI's unit step stopped on an unknown module.
+     - minor
+     - The step reads ``clock_gate.v`` with the wrapper.
+     - ``tests/unit/mul``
+   * - R3-3
+     - The unit benches left the wrapper's test enable open, so in Icarus every cycle with ``ce`` low still clocked the macro and no bench saw the gated behaviour.
+     - minor
+     - Every unit bench ties the test enable low. The wrapper bench checks that read data hold for two cycles with ``ce`` low and that the test enable opens the gate; the hold check fails on the ungated wrapper of release 1.0.
+     - ``tests/unit/mul`` (wrapper bench)
+   * - R3-4
+     - The specification said that a cycle with ``ce_in`` low leaves the read data undefined, and that every simulation uses the project's SRAM model. With the gate, that holds only while ``scan_en`` is high, and the testbench and three unit benches use a corrected copy of the kit's model.
+     - minor
+     - The specification states both as they are. Every reader of an SRAM takes the read data in the cycle after its own access, so holding the last word changes no output.
+     - specification, Verification; the bench's twelve runs
+   * - R3-5
+     - The specification's list of gated registers left out the SRAM clocks.
+     - minor
+     - Added, with the gate's enable and placement.
+     - specification, Register file, clocks and resets; Clock
+   * - R3-6
+     - The README and the specification said the RTL is frozen while the change edits it.
+     - minor
+     - The specification names the report that called for the RTL change, and the release run rebuilds and signs off every level from the changed RTL.
+     - release run R16
+

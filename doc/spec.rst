@@ -383,7 +383,7 @@ The SRAMs stand in two rows along the north and south edges. The fakeram pins ar
 
 A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits there. Signals use M2 to M7. The grid has M1 rails, M5 and M6 straps over cells and SRAMs, and M7 straps that are the block's supply pins, on which the chip's M8 straps land.
 
-**Clock.** ``clk`` enters on the south edge east of the south SRAM row, over logic rows, so the root buffer sits at the pin. A trunk runs north to a balanced tree. The farthest sink is about 360 um of wire away. The insertion budget at the slow corner is below.
+**Clock.** ``clk`` enters on the south edge east of the south SRAM row, over logic rows, so the root buffer sits at the pin. A trunk runs north to a balanced tree. The farthest sink is about 360 um of wire away. Each SRAM's clock gate stands beside the SRAM's clock pin and drives it through one buffer, since the pin carries 25 fF, and the gate is balanced like the register gates. Its enable is the SRAM's ``ce`` with no reset term, because the macro has no reset and the record SRAM's ``ce`` is high throughout the clear sequence. The insertion budget at the slow corner is below.
 
 .. list-table:: Clock insertion budget, SS, with the path to the latest sink of runs R11, R13 and R14 (``make clock-report``, no derates, equal in all three)
    :header-rows: 1
