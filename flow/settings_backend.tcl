@@ -75,8 +75,10 @@ set eco_rounds 3
 if {[info exists ::env(ECO_ROUNDS)]} {
   set eco_rounds $::env(ECO_ROUNDS)
 }
+# the ECO stage's hold margin on the route's parasitics: at 5 ps, run R15 ended with +1.0 ps at FF once its
+# changed nets were routed again and extracted
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 10
 set eco_slew_margin 10
 # leakage recovery: a cell takes its RVT master while its worst output slack at the slow corner is above a threshold,
 # tried from the largest down, and no path that holds an RVT cell ends below the margin; output slew in ps
