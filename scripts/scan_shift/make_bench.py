@@ -48,7 +48,7 @@ def read_netlist(netlist):
         fail(f"no netlist {netlist}")
     cells = set()
     scan_flops = set()
-    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL)|fakeram_\w+)\s+(\S+)\s*\(")
+    pattern = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R)|fakeram_\w+)\s+(\S+)\s*\(")
     with open(netlist) as handle:
         for line in handle:
             match = pattern.match(line)

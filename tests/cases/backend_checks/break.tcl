@@ -7,13 +7,13 @@ set case $::env(CASE)
 
 switch $case {
   clock_skew {
-    # six delay cells ahead of the largest clock gate put its registers far behind the rest
+    # six delay cells ahead of the clock gate with the most registers below it put them far behind the rest
     open_backend $build_dir/cts.odb
     set block [ord::get_db_block]
     set gate ""
     foreach inst [$block getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]]} {
-        set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+        set fanout [llength [registers_below [[$inst findITerm GCLK] getNet]]]
         if {$gate eq "" || $fanout > $largest} {
           set gate $inst
           set largest $fanout
