@@ -171,3 +171,36 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,724
      - 58.9%
      - ``r14_release.rst``
+   * - R15
+     - development run of release 1.1 from synthesis, stopped in the ECO stage (DPL-0050, no RVT filler); the ECO stage again on its route database with RVT filler
+     - +14.8
+     - 0
+     - +1.0
+     - 0
+     - 0 (router)
+     - 93,520
+     - 12,544
+     - 58.5%
+     - ``r15_power_recovery.rst``
+   * - R16
+     - ``make signoff`` from a clean checkout of 11e14f9: every level to GDS and the views, SIGNOFF PASS; three own-check steps failed on RVT cells (scripts fixed in 76924aa)
+     - +14.8
+     - 0
+     - +1.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,588
+     - 12,551
+     - 58.5%
+     - ``r16_r17_release.rst``
+   * - R17
+     - release run of 1.1: ``make signoff`` from a clean checkout of 76924aa, reusing R16's stages (every stage digest equal), sign-off command and own checks run afresh
+     - +14.8
+     - 0
+     - +1.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,588
+     - 12,551
+     - 58.5%
+     - ``r16_r17_release.rst``
