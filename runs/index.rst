@@ -183,7 +183,7 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 58.5%
      - ``r15_power_recovery.rst``
    * - R16
-     - ``make signoff`` from a clean checkout of 11e14f9: every level to GDS and the views, SIGNOFF PASS; three own-check steps failed on RVT cells (scripts fixed in 76924aa)
+     - ``make signoff`` from a clean checkout of 11e14f9: every level to GDS and the views, SIGNOFF FAIL (27 passed, ``rtl`` failed); four own-check steps failed on RVT cells and the SRAM gates (scripts fixed in 76924aa)
      - +14.8
      - 0
      - +1.0
@@ -194,7 +194,7 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 58.5%
      - ``r16_r17_release.rst``
    * - R17
-     - release run of 1.1: ``make signoff`` from a clean checkout of 76924aa, reusing R16's stages (every stage digest equal), sign-off command and own checks run afresh
+     - ``make signoff`` from a clean checkout of 76924aa (release 1.1 candidate), reusing R16's stages (every stage digest equal), sign-off command and own checks run afresh
      - +14.8
      - 0
      - +1.0

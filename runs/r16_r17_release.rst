@@ -128,6 +128,9 @@ figures.
      - 93.3, 95.0
      - 93.3, 95.0
 
+R17's sign-off command gave the same verdict, with the same items and figures (``SIGNOFF FAIL pimc (not signed off):
+27 passed; failed: rtl``), and ``record`` wrote the same 17 figures to ``runs/signoff.csv`` as R16.
+
 Own checks
 ----------
 
@@ -142,7 +145,10 @@ on its output net, which after the new tree was an SRAM's gate, and the register
 (``u_cross_accum.u_mul_gate``, 1,086 registers: skew 136.7 ps, caught). On R16's final database the fixed scan shift
 passed: every chain shifts intact, and a symbol after both resets gives 72 bins equal to the model.
 
-The other own checks of R16: utilization 58.5%; clock insertion and skew at SS 338.4 and 66.5 ps (TT 269.7 and 50.2,
+In R17 all 19 steps passed (``own checks: 19 passed, 0 failed``), the scan shift among them, and the skew bad case
+was caught. R17 started at 14:35:36 and ended at 15:14:01 UTC (38 minutes, exit status 2 for the sign-off verdict).
+
+The other own checks of R16, equal in R17: utilization 58.5%; clock insertion and skew at SS 338.4 and 66.5 ps (TT 269.7 and 50.2,
 FF 243.8 and 54.1); worst clock-pin slew 43.9 ps at SS, 38.9 at TT, 37.2 at FF, none over 60; SLVT share 4.7% (RVT
 48.9%); the two-instance comparison within 7.4 ps at setup and 6.9 ps at hold on the bus, 2.5 ps on ``ahb_hrdata`` and
 2.4 ps on ``scan_out``; the LEF abstract and its bad copies; the four-state run; the datapath report; the power

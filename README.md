@@ -4,68 +4,78 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 ![routed pimc](doc/images/final.png)
 
-The picture shows the routed design of the release run R14 without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange and the M7 supply straps in light blue.
+The picture shows the routed design of run R16 (the release 1.1 candidate) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
 
-**Status: release 1.0, signed off.** `make signoff` from a clean checkout of the release commit aa6a23b (release run R14, 145 minutes) built every level from the committed files to GDS and the hand-off views, and gave SIGNOFF PASS (28 checks passed) with `signoff/pending` empty; all 18 steps of the project's own checks passed. The RTL is frozen.
+**Status: release 1.0 (aa6a23b) is the signed-off release. The release 1.1 candidate (76924aa) meets both power goals but is not signed off:** its release runs R16 and R17 gave SIGNOFF FAIL on one check, `rtl` (the final netlist against the RTL), which stands in `signoff/pending`; every other check of the sign-off command passed. Release 1.0 still rebuilds from its own checkout.
 
 ## Targets and measured results
 
-Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of the release run R14 (`make signoff` from a clean checkout of commit aa6a23b, sign-off run in `build/signoff/pimc`), which repeated runs R13 and R11 exactly at every stage (run records R13 and R14).
+Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of run R16 (`make signoff` from a clean checkout of 11e14f9, whose flow stages 76924aa reuses unchanged; run record R16 and R17), with release 1.0's (run R14, aa6a23b) where they differ.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +10.1 ps at SS (worst of all corners and both modes), TNS 0 | R14, aa6a23b |
-| hold at SS, TT and FF, both modes | >= 0 | +2.9 ps at FF, +8.6 ps at TT, +12.3 ps at SS; port registers +10.2 ps at FF in the flow's own session a corner, as in the sign-off (R11 record) | R14, aa6a23b |
-| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 340.2 ps, 72.3 ps (own script, no derates; TT 284.6 and 61.2, FF 263.7 and 61.6) | R14, aa6a23b |
-| clock-pin slew | at most 60 ps at TT | 35.6 ps at TT (37.8 at SS, 36.1 at FF), no pin over 60 ps at any corner or mode | R14, aa6a23b |
-| data slew and capacitance | Liberty and SDC limits | met at every corner | R14, aa6a23b |
-| static IR drop per rail at SS, 2.0 mW per SRAM | at most 3% | 0.94% (5.9 mV), fed at the chip's M8 straps every 20 um (integration document) | R14, aa6a23b |
-| power, workload at SS | | 63.2 mW, of which 51.2 mW in the SRAMs (an estimate, from their typical-only view and the stated 2.0 mW each) | R14, aa6a23b |
-| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | setup within 4.4 ps, hold within 5.2 ps at SS, TT and FF, with early models read by `-min` | R14, aa6a23b |
-| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R14 |
-| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R14 |
-| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R14 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | R14, aa6a23b |
-| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R14, aa6a23b |
-| cells | about 52,000 first planned, corrected to the measured count | 85,358 after placement, 94,449 routed (without fill) | R14, aa6a23b (R06, R11 and R13 equal) |
-| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.9% routed | R14, aa6a23b |
+| power, workload at SS | at most 40.0 mW | 32.9 mW (release 1.0: 63.2 mW) | R16, 11e14f9 |
+| power outside the SRAMs | at most 11.0 mW | 10.0 mW (release 1.0: 12.0 mW) | R16, 11e14f9 |
+| SRAM power as the sign-off counts it | Liberty power plus 2.0 mW each | 22.9 mW: 0.29 mW of Liberty power (clock-pin energy of accessed cycles, leakage) plus 2.0 mW, for each of ten SRAMs (release 1.0: 3.12 plus 2.0 mW each) | R16, 11e14f9 |
+| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +14.8 ps at SS (worst of all corners and both modes), TNS 0 (release 1.0: +10.1) | R16, 11e14f9 |
+| hold at SS, TT and FF, both modes | >= 0 | +1.0 ps at FF, +9.1 ps at TT, +18.5 ps at SS (release 1.0: +2.9, +8.6, +12.3) | R16, 11e14f9 |
+| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 338.4 ps, 66.5 ps (own script, no derates; TT 269.7 and 50.2, FF 243.8 and 54.1; release 1.0: 340.2 and 72.3) | R16, 11e14f9 |
+| clock-pin slew | at most 60 ps at TT | 38.9 ps at TT (43.9 at SS, 37.2 at FF), no pin over 60 ps at any corner or mode | R16, 11e14f9 |
+| data slew and capacitance | Liberty and SDC limits | met at every corner | R16, 11e14f9 |
+| static IR drop per rail at SS | at most 3% | 0.82% (5.2 mV), fed at the chip's M8 straps every 20 um (integration document) | R16, 11e14f9 |
+| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | bus within 7.4 ps at setup and 6.9 ps at hold, `ahb_hrdata` 2.5 ps, `scan_out` 2.4 ps, at SS, TT and FF | R16, 11e14f9 |
+| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R16 |
+| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R16 |
+| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R16 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R16, 11e14f9 |
+| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R16, 11e14f9 |
+| final netlist against the RTL (`rtl`) | every register and output proved or settled | fails: 826 of 9,376 registers and 18 SRAM address inputs not proved (release 1.0: passed) | R16, 11e14f9 |
+| cells | about 52,000 first planned, corrected to the measured count | 85,291 after placement, 93,588 routed (without fill) | R16, 11e14f9 |
+| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.5% routed | R16, 11e14f9 |
 | die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
-| SLVT share (`make slvt-share`) | at most 32% | 2.6% | R14, aa6a23b |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R14, aa6a23b |
+| SLVT share (`make slvt-share`) | at most 32% | 4.7% (RVT 48.9%) | R16, 11e14f9 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R16, 11e14f9 |
 
-## Release 1.0
+## Release 1.1 candidate
 
-Release 1.0 is commit aa6a23b. Its release run R14 was `make signoff` from a clean clone of that commit, with `build/` linked to an empty folder and an empty `HOME` (run record R14):
+Release 1.1 lowers the power of one copy at the same function, clock, ports, outline and limits. Each change names the report that called for it (run record R15):
 
-- SIGNOFF PASS, 28 checks passed, among them `lock` (the clone stood beside the locked limits); not applicable: `frozen`, `antenna` (the kit has no antenna rules), `rebuilt`, `levels`, `faults` and `record` (which wrote `runs/signoff.csv`, equal to R13's).
-- Every own check passed on the same database (18 steps): utilization, clock insertion, skew and slew at every corner and mode, SLVT share, the scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner on the bus, `ahb_hrdata` and `scan_out`, the LEF abstract, the datapath report, and the bad input of each check.
-- Each stage repeated runs R13 (commit 72522e3) and R11 exactly, so the documents' R11 and R13 figures are the release's. On the R13 database the sign-off command also ran with the release bars (`--release`): SIGNOFF PASS, 29 passed, with `lock` and `record` compared.
+- RTL: the SRAM wrapper gates its macro's clock with the chip enable, open under `scan_en`. The sign-off power table of release 1.0 charged each SRAM 2.98 mW at its clock pin, on every edge, while the chip enables were high in at most 8.1% of the workload's cycles. The bench, coverage and mutants pass unchanged, and the wrapper bench checks the held read data.
+- Clock tree: each SRAM's gate stands beside its SRAM and is balanced like the register gates. The branch drivers, feeds and leaves are BUFx12 SLVT (BUFx24 and BUFx16f before), measured first on the R14 database: 11.6 ps less insertion delay and 1.3 mW less tree power. LVT tree cells were measured too and cost 18 to 25 ps of insertion delay against a 9.8 ps margin, so the tree stays SLVT.
+- Leakage: after routing, 45,750 logic cells with more than 80 ps of setup slack take their RVT twins (`flow/leakage.tcl`), with the setup WNS unchanged.
+- Flow: the route stage opens its incremental global route ahead of its repairs, and the ECO stage fills beside RVT cells and repairs hold to a 10 ps margin.
+- `make power-report` gives power by group, threshold voltage and unit, and the register clocking of each unit, from the sign-off's tables (run records R15 and R16).
 
-Signed off: everything in the targets table above, at the specification's limits, with `signoff/pending` empty.
+Release runs: R16 was `make signoff` from a clean checkout of 11e14f9 (164 minutes): every level to GDS and the views, SIGNOFF FAIL with 27 checks passed and `rtl` failed, and 15 of 19 own-check steps passing. The four failed steps (the scan shift and its two bad runs, and the clock-skew bad case) came from own-check scripts that did not know RVT cells or the SRAM gates, fixed in 76924aa. R17 was `make signoff` from a clean checkout of 76924aa with `build/` linked to a copy of R16's stages, whose content digests were all equal, so it ran the sign-off command and every own check again (38 minutes): SIGNOFF FAIL with the same 27 checks passed and `rtl` failed, and all 19 own-check steps passing (run record R16 and R17).
 
 Still open, with the reason:
 
-- Aims of the closure work that the release only just meets or misses, though no limit is missed: setup after the ECO stage is +10.1 ps against the +10 ps aim (Vt swap and sizing resized only four cells), and clock insertion before routing was 327 to 340 ps against the 330 ps aim (the trunk and the balancing cells take 188 ps of the 340 ps to the latest sink). Both would need a rebuilt tree stage and a new run.
-- The own-bin subtract multipliers sit 20 to 61 um below the bus pins' span instead of near them (`make datapath-report`). Their worst setup slack is 21.5 ps and the worst paths are elsewhere, so this limits nothing; holding them nearer needs a placement region and a new placement.
+- `rtl`: the sign-off could not pair 232 of the RTL's registers with the final netlist, among them neighbours of the registers that synthesis moves behind the ROMs, and fails 826 registers and 18 SRAM address inputs. `equiv` proves the final netlist equal to the synthesized one, the bench's twelve runs pass on both netlists, and the same failure comes with every RVT cell swapped back to LVT, so the difference lies between the RTL and its synthesis, whose only change since release 1.0 is the SRAM wrappers' clock gates. The cause was not found in this session.
+- Hold at FF is +1.0 ps (+2.9 ps in release 1.0), on a scan path between two gated branches that the ECO round's hold repair does not reach, and the port registers sit 30.0 ps from the mean arrival against the sign-off's 30 ps (24.3 ps in release 1.0). Both need the ECO stage to repair named paths, and a new run.
+- The ECO stage's `repair_design` stops on RSZ-0074 at net `_013020_`, whose global route reaches the gcells of all its pins; the round's extraction shows no slew or capacitance miss. The route stage's part of the cause is fixed (run record R15).
+- Register clock gating was measured and not extended: 90.6 to 97.2% of the datapath units' registers are behind gates; the free ones are pin registers, the handshake bundles, counters and control state, about 0.7 mW at most. Operand isolation was not done, since the multiplier operands already sit behind their stages' gates.
 - Figures that rest on the platform's typical-only SRAM view (paths that touch an SRAM, power, IR drop) are estimates.
 
-Commits after aa6a23b change only the README, the documents and the run records, to give the release run's results.
+## Release 1.0
+
+Release 1.0 is commit aa6a23b, signed off by its release run R14 (`make signoff` from a clean checkout, SIGNOFF PASS with 28 checks and all 18 own-check steps; run record R14). It still rebuilds from its own checkout.
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the reference model and its cases; the frozen RTL; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with slew-bounded leaves, routing on M2 to M7, the ECO stage, fill, GDS and the hand-off views with early and late timing models; the release run R14 from a clean checkout (SIGNOFF PASS); the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, and the back-end bad cases).
+Closed: the specification, interface and design review, including the review of the release 1.1 changes; the reference model and its cases; the RTL with its one release 1.1 change; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with gated SRAM clocks and slew-bounded leaves, routing on M2 to M7, the ECO stage with leakage recovery, fill, GDS and the hand-off views with early and late timing models; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, the back-end bad cases and the power report).
 
-Open: the items of the release section above.
+Open: the items of the release 1.1 section above.
 
 ## Known weaknesses
 
-- The margins are thin: setup +10.1 ps at SS, hold +2.9 ps at FF, and clock insertion 9.8 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
-- The ECO stage repairs setup by Vt swap and sizing only, and skips a `repair_design` that stops on a net whose global route misses pins (RSZ-0074), because the resizer reads the incremental global routes. In R11, R13 and R14 the round had no slew or capacitance miss to repair, which the extraction after it showed.
-- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF (within 2.8 ps on R13 and R14); a chip load outside that range is not compared.
+- The margins are thin: hold +1.0 ps at FF, port-register skew 30.0 ps against 30 ps, and clock insertion 11.6 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
+- The ECO stage repairs setup by Vt swap, sizing and buffering, and skips a `repair_design` that stops on RSZ-0074.
+- The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF; a chip load outside that range is not compared.
 - Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
 - The reset runs and the scan return play cases outside the timing contract to stay short (bins about 4,500 cycles after the last sample, an RB revisited within one symbol); the model predicts this behaviour and the RTL agrees with it. A FORGET error of a few LSB would not be seen there.
+- The `scan_en` buffer tree has no timed path in either mode (it is held by case analysis), so the leakage recovery moves its cells to RVT as it would any cell with slack.
 - No own check reads the GDS as a chip would place the copies, or the hand-off `pimc.sdc`; the sign-off's layout checks read the block's GDS alone (integration document, Hand-off views).
-- The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates, as are the power and IR drop figures, which rest on 2.0 mW per SRAM.
+- The kit's technology LEF has no antenna rules, so the antenna check passes by construction, and the platform's fake SRAMs have only a typical timing view, so paths that touch them are estimates, as are the power and IR drop figures, which rest on each SRAM's Liberty power plus 2.0 mW.
 
 ## Tools
 
@@ -89,6 +99,7 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 | `make compare-instances` | times two abutted copies on the Liberty views and flat, at SS, TT and FF |
 | `make clock-report` | clock insertion, skew and clock-pin slew at every corner and mode |
 | `make datapath-report` | where the own-bin datapath sits against the bus pins, and where the worst setup paths run (a report) |
+| `make power-report` | power by group, threshold voltage and unit, and each unit's register clocking, from the last sign-off run (a report) |
 
 Documents: `doc/spec.rst` (specification, floorplan and clocking), `doc/interface.rst` (ports, registers, timing contract), `doc/integration.rst` (chip supply straps, placement of the copies, hand-off views), `doc/design_review.rst` (review findings and their cover), `runs/` (run table and records).
 
