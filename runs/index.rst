@@ -204,3 +204,36 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,551
      - 58.5%
      - ``r16_r17_release.rst``
+   * - R18
+     - probes of the sign-off's ``rtl`` check on the R14 and R16 databases, with the SRAM gates held open on either side (no flow run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r18_rtl_probes.rst``
+   * - R19
+     - ``make signoff`` from a clean checkout of 2e50d68 (release 1.1) with an empty build folder: stopped in the ECO stage (DRT-1231, then 74 router violations), after a global route that came out unlike R16's
+     - +4.6 (routed)
+     - 0
+     - -4.8 (routed)
+     - 0
+     - 74 (ECO)
+     - 93,504
+     - 12,542
+     - 58.5%
+     - ``r19_r20_release.rst``
+   * - R20
+     - ``make signoff`` from a clean checkout of 2e50d68 (release 1.1), reusing R16's stages (every stage digest equal): SIGNOFF OPEN, 27 passed, ``rtl`` open as a limit of the command; 21 of 21 own-check steps
+     - +14.8
+     - 0
+     - +1.0
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,588
+     - 12,551
+     - 58.5%
+     - ``r19_r20_release.rst``
