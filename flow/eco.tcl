@@ -70,6 +70,44 @@ proc legalize_new {places masters} {
   }
 }
 
+# nets on the cells beside the named cells: within 1.5 um across and 0.6 um along the rows of each named cell
+proc nets_around {insts} {
+  set block [ord::get_db_block]
+  set row_height 270
+  set windows {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - 600}]
+    set y1 [expr {[$box yMax] + 600}]
+    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+      dict lappend windows $row [list [expr {[$box xMin] - 1500}] [expr {[$box xMax] + 1500}] $y0 $y1]
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    set near 0
+    for {set row [expr {[$b yMin] / $row_height}]} {$row <= [$b yMax] / $row_height && !$near} {incr row} {
+      if {![dict exists $windows $row]} continue
+      foreach window [dict get $windows $row] {
+        lassign $window x0 x1 y0 y1
+        if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # leakage recovery ahead of the rounds, which then repair what it leaves: the RVT masters keep every pin and shape,
 # so no net is routed again for them
 set before [eco_state]
@@ -134,12 +172,24 @@ while {$round < $eco_rounds && [eco_needed $state]} {
     }
   }
   set nets [lsort -unique $nets]
+  # the kept wires of other nets can cover every access point of a pin on a net routed again, and the router then
+  # stops (DRT-1231, run record R19 and R20): the nets on the cells beside each pin of those nets are routed again too
+  set pin_insts {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lappend pin_insts [$iterm getInst]
+    }
+  }
+  set around [nets_around [lsort -unique $pin_insts]]
+  set touched [llength $nets]
+  set nets [lsort -unique [concat $nets $around]]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco round $round: $changed cells new, resized or moved, [llength $nets] nets routed again"
+  puts "eco round $round: $changed cells new, resized or moved, $touched nets routed again, and\
+    [expr {[llength $nets] - $touched}] more beside their pins"
   global_route -end_incremental
   set_thread_count $route_threads
   if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
