@@ -237,3 +237,14 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,551
      - 58.5%
      - ``r19_r20_release.rst``
+   * - R21
+     - ``make signoff`` from a clean checkout of cc4e640 (ECO stage frees the wires beside the pins it routes again), reusing R19's stages and the ECO stage run on them: the rebuild passes the ECO stage, SIGNOFF FAIL on ``electrical`` (four ``scan_en`` pins of the FFT gates at 0.337 ns against 0.32 at SS), ``rtl`` open
+     - +15.1
+     - 0
+     - +1.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,583
+     - 12,550
+     - 58.5%
+     - ``r21_eco_fix.rst``

@@ -6,7 +6,7 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 The picture shows the routed design of run R16 (the layout of release 1.1) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
 
-**Status: release 1.1 is commit 2e50d68. Its release run R20 gave SIGNOFF OPEN:** every check of the sign-off command passed but `rtl` (the final netlist against the RTL), which stands in `signoff/pending` as a limit of the command (`tool:`): it cannot pair registers once an SRAM clock passes a clock gate, even a gate held open on a design it passes without one (run record R18). The own check `make rtl-delta` stands in for it and passes. Only SIGNOFF PASS signs a design off, so release 1.1 is signed off in every check but `rtl`; release 1.0 (aa6a23b, run R14) is the last release with SIGNOFF PASS, and still rebuilds from its own checkout. Release 1.1's layout is the one built in run R16 and kept as stored stages; a rebuild of 2e50d68 from an empty build folder (run R19) stopped in the ECO stage, which is open.
+**Status: release 1.1 is commit 2e50d68. Its release run R20 gave SIGNOFF OPEN:** every check of the sign-off command passed but `rtl` (the final netlist against the RTL), which stands in `signoff/pending` as a limit of the command (`tool:`): it cannot pair registers once an SRAM clock passes a clock gate, even a gate held open on a design it passes without one (run record R18). The own check `make rtl-delta` stands in for it and passes. Only SIGNOFF PASS signs a design off, so release 1.1 is signed off in every check but `rtl`; release 1.0 (aa6a23b, run R14) is the last release with SIGNOFF PASS, and still rebuilds from its own checkout. Release 1.1's layout is the one built in run R16 and kept as stored stages; a rebuild of 2e50d68 from an empty build folder (run R19) stopped in the ECO stage, which is open. The head of the repository (cc4e640 and later) holds an ECO-stage change that is not yet released: with it the rebuild passes the ECO stage, but misses the slew limit on four `scan_en` pins (run R21).
 
 ## Targets and measured results
 
@@ -57,7 +57,7 @@ Earlier runs of the candidate: R16 was `make signoff` from a clean checkout of 1
 Still open, with the reason:
 
 - `rtl` (`tool:` in `signoff/pending`): the sign-off leaves 232 of the RTL's registers unpaired (those that synthesis merges, recodes or moves behind the ROMs) and fails 826 registers and 18 SRAM address inputs. Probes (run record R18) show the cause in the command: with the SRAM gates held open (ENA tied high), on one side of the comparison or both, the design has release 1.0's function, and the check that passes release 1.0 still fails the same registers. `make rtl-delta` stands in; it proves no register against the RTL itself, but rests on release 1.0's sign-off and on the netlist digest, so any other change to the RTL or to synthesis fails it until the sign-off's check can judge the design again.
-- A rebuild from an empty build folder (R19) stopped in the ECO stage on DRT-1231 and 74 router violations, after a global route that did not repeat R16's. The ECO stage needs a fallback that converges (a probe repeats the failure from R19's database in 13 minutes), and the global route a setting that repeats; until then release 1.1's layout comes from R16's stored stages.
+- A rebuild from an empty build folder (R19) stopped in the ECO stage on DRT-1231 and 74 router violations, after a global route that did not repeat R16's; until a rebuild passes, release 1.1's layout comes from R16's stored stages. Probes found the cause: kept wires of other nets covered every access point of a pin on a net the round routes again (run record R21). Commit cc4e640, after the release, routes the nets beside those pins again too, and the rebuild then passed the ECO stage (R21, from R19's stages); but R21 failed the sign-off's `electrical` check on four test-enable pins of the FFT engine's clock gates, on the `scan_en` tree, at 0.337 ns against 0.32 ns at SS (0.313 ns in R16). Next: keep the `scan_en` tree out of the leakage recovery or repair its slew against that limit, make the global route repeat, and run a release from an empty build folder.
 - Hold at FF is +1.0 ps (+2.9 ps in release 1.0), on a scan path between two gated branches that the ECO round's hold repair does not reach, and the port registers sit 30.0 ps from the mean arrival against the sign-off's 30 ps (24.3 ps in release 1.0). Both need the ECO stage to repair named paths, and a new run.
 - The ECO stage's `repair_design` stops on RSZ-0074 at net `_013020_`, whose global route reaches the gcells of all its pins; the round's extraction shows no slew or capacitance miss. The route stage's part of the cause is fixed (run record R15).
 - Register clock gating was measured and not extended: 90.6 to 97.2% of the datapath units' registers are behind gates; the free ones are pin registers, the handshake bundles, counters and control state, about 0.7 mW at most. Operand isolation was not done, since the multiplier operands already sit behind their stages' gates.
@@ -77,7 +77,7 @@ Open: the items of the release 1.1 section above, first among them the sign-off'
 
 - The sign-off's `rtl` check does not judge release 1.1 (a limit of the command, run record R18). What stands in, `make rtl-delta`, compares two synthesized netlists and takes the proof against the RTL from release 1.0's sign-off through a digest; it reads the SRAM gates' function from their cell and pins. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run on release 1.1 in full.
 
-- The global route does not repeat exactly with eight threads (R16 against R19), and the ECO stage's fallback after DRT-1231 does not converge, so a rebuild from nothing can fail where a stored build passes.
+- The global route does not repeat exactly with eight threads (R16 against R19), so a rebuild from nothing can fail where a stored build passes. The `scan_en` tree's worst slew is 6.9 ps under its limit in release 1.1 and was 17 ps over it after the rerouting of R21.
 - The margins are thin: hold +1.0 ps at FF, port-register skew 30.0 ps against 30 ps, and clock insertion 11.6 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
 - The ECO stage repairs setup by Vt swap, sizing and buffering, and skips a `repair_design` that stops on RSZ-0074.
 - The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF; a chip load outside that range is not compared.
