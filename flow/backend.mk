@@ -56,7 +56,8 @@ $(FLOW_BUILD_DIR)/route.odb: $(FLOW_BUILD_DIR)/route.hash
 
 # ECO rounds on the routed database
 $(FLOW_BUILD_DIR)/eco.hash: $(FLOW_BUILD_DIR)/route.odb FORCE
-	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/route.hash flow/eco.tcl flow/leakage.tcl $(BACKEND_COMMON)
+	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/route.hash flow/eco.tcl flow/leakage.tcl flow/scan_enable.tcl \
+	  flow/electrical_check.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco.hash
 	$(call openroad_run,eco,flow/eco.tcl)
@@ -92,8 +93,9 @@ $(VIEW_DIR)/pimc_%.lib: $(FLOW_BUILD_DIR)/views.hash
 $(VIEW_DIR)/pimc_%_early.lib: $(VIEW_DIR)/pimc_%.lib
 	@test -f $@ || { echo "views: the $* session left no $@, remove $< to run it again"; exit 1; }
 
-# each check of these stages must stop a design damaged in its own way: a late clock gate, layers squeezed until
-# global routing overflows, a final database without detailed routes, and a DEF streamed from another folder
+# each check of these stages must stop a design damaged in its own way: a late clock gate, a weak buffer in the
+# scan-enable tree, layers squeezed until global routing overflows, a final database without detailed routes, and a
+# DEF streamed from another folder
 BACKEND_BAD = $(FLOW_BUILD_DIR)/bad_backend
 BAD_ADJUSTMENTS = M2 0.95 M3 0.95 M4 0.95 M5 0.95 M6 0.95 M7 0.95
 
@@ -103,6 +105,11 @@ check-backend-bad: $(FLOW_BUILD_DIR)/cts.odb $(FLOW_BUILD_DIR)/route_global.odb 
 	  grep -h "FLOW-ERROR" $(FLOW_LOGS)/backend_bad_clock_skew.log | head -2; \
 	  grep -q "^clock_skew: caught" $(FLOW_LOGS)/backend_bad_clock_skew.log \
 	    || { echo "check-backend-bad: clock_skew was not caught"; exit 1; }
+	@CASE=scan_enable $(OPENROAD) -no_init -exit tests/cases/backend_checks/break.tcl > $(FLOW_LOGS)/backend_bad_scan_enable.log 2>&1; \
+	  grep -h "FLOW-ERROR" $(FLOW_LOGS)/backend_bad_scan_enable.log | head -2; \
+	  grep -q "^scan_enable: caught" $(FLOW_LOGS)/backend_bad_scan_enable.log && \
+	  grep -q "FLOW-ERROR: .* pins over their slew limit" $(FLOW_LOGS)/backend_bad_scan_enable.log \
+	    || { echo "check-backend-bad: scan_enable was not caught"; exit 1; }
 	@FLOW_BUILD_DIR=$(BACKEND_BAD) ROUTE_START=$(FLOW_BUILD_DIR)/cts.odb ROUTE_STEP=global ROUTE_ADJUSTMENTS="$(BAD_ADJUSTMENTS)" \
 	  CONGESTION_ITERATIONS=2 $(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/backend_bad_overflow.log 2>&1; \
 	  status=$$?; grep -h "FLOW-ERROR" $(FLOW_LOGS)/backend_bad_overflow.log | head -2; \

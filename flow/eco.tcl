@@ -3,6 +3,7 @@ source flow/settings_backend.tcl
 source flow/lib.tcl
 source flow/report.tcl
 source flow/leakage.tcl
+source flow/scan_enable.tcl
 
 # ECO on the routed database: timing on the extracted parasitics of the route stage, then rounds of clock
 # balancing, setup and hold repair, each placed among locked cells and routed incrementally, until the slow
@@ -28,7 +29,37 @@ proc eco_state {} {
   dict set clock setup_wns_fast_ps [slack_ps fast max]
   dict set clock max_slew_violations [sta::max_slew_violation_count]
   dict set clock max_capacitance_violations [sta::max_capacitance_violation_count]
+  set ::scan_enable_pins [scan_enable_over $::scan_enable_slew_target]
+  dict set clock scan_enable_over [llength $::scan_enable_pins]
   return $clock
+}
+
+# slew and capacitance from a session of its own on the saved database and its parasitics (flow/electrical_check.tcl)
+proc fresh_electrical {state database spef} {
+  global report_dir
+  set out $report_dir/eco_electrical_check.txt
+  file delete $out
+  if {[catch {exec env CHECK_DB=$database CHECK_SPEF=$spef CHECK_OUT=$out BACKEND_THREADS=$::backend_threads \
+                openroad -no_init -exit flow/electrical_check.tcl > $report_dir/eco_electrical_check.log 2>@1}]
+      || ![file exists $out]} {
+    flow_error "the electrical check of $database failed, see $report_dir/eco_electrical_check.log"
+    finish_checks eco
+  }
+  set pins {}
+  foreach line [split [read [set handle [open $out]]][close $handle] \n] {
+    if {[regexp {^(max_slew_violations|max_capacitance_violations) (\d+)$} $line -> key value]} {
+      puts [format "eco fresh session %-26s %s (in the ECO's session %s)" $key $value [dict get $state $key]]
+      dict set state $key $value
+    } elseif {[regexp {^scan_enable_over (.*)$} $line -> entry]} {
+      lappend pins $entry
+    } elseif {$line ne ""} {
+      flow_error "unread line in $out: $line"
+      finish_checks eco
+    }
+  }
+  set ::scan_enable_pins $pins
+  dict set state scan_enable_over [llength $pins]
+  return $state
 }
 
 proc eco_needed {state} {
@@ -37,7 +68,7 @@ proc eco_needed {state} {
         || [dict get $state setup_wns_slow_ps] < $eco_setup_margin
         || [dict get $state hold_wns_fast_ps] < 0 || [dict get $state hold_wns_slow_ps] < 0
         || [dict get $state setup_wns_fast_ps] < 0 || [dict get $state max_slew_violations] > 0
-        || [dict get $state max_capacitance_violations] > 0}
+        || [dict get $state max_capacitance_violations] > 0 || [dict get $state scan_enable_over] > 0}
 }
 
 # the resizer builds a net's tree from its global route, and stops (RSZ-0074) where it finds a pin of the net off
@@ -151,6 +182,10 @@ while {$round < $eco_rounds && [eco_needed $state]} {
   eco_repair repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
   # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
   eco_repair repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+  # the resizer leaves the scan-enable tree alone (case analysis), so its loads over the target get buffers here
+  if {[llength $::scan_enable_pins]} {
+    repair_scan_enable $::scan_enable_pins eco$round
+  }
   legalize_new $places $masters
   filler_placement $fill_cells
   check_placement -verbose
@@ -211,7 +246,7 @@ while {$round < $eco_rounds && [eco_needed $state]} {
   # the database keeps the router's patches, which extraction drops, so it is written before each extraction
   save_stage eco_round
   annotate_parasitics $build_dir/eco_round.odb $build_dir/eco.spef
-  set state [eco_state]
+  set state [fresh_electrical [eco_state] $build_dir/eco_round.odb $build_dir/eco.spef]
   lappend history [list $round $state]
   dict for {key value} $state {
     puts [format "eco round %d %-26s %s" $round $key $value]
@@ -221,6 +256,12 @@ while {$round < $eco_rounds && [eco_needed $state]} {
 if {$round == 0} {
   save_stage eco_round
   file copy -force $build_dir/route.spef $build_dir/eco.spef
+}
+# the last round's figures come from a session of its own, as the sign-off's do
+foreach key {max_slew_violations max_capacitance_violations} {
+  if {[dict get $state $key] > 0} {
+    flow_error "the ECO stage ends with [dict get $state $key] $key"
+  }
 }
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 if {$antenna_nets > 0} {
@@ -241,13 +282,14 @@ foreach key {max_slew_violations max_capacitance_violations} {
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
 report_routed eco [dict merge $figures [clock_figures]]
 set handle [open $report_dir/eco.rpt a]
-puts $handle "\nround  setup_slow  hold_fast  hold_slow  setup_fast  clk_skew  clk_insertion  clk_pin_slew (ps)  slew  cap"
+puts $handle "\nround  setup_slow  hold_fast  hold_slow  setup_fast  clk_skew  clk_insertion  clk_pin_slew (ps)  slew  cap  scan_en_over"
 foreach entry $history {
   lassign $entry index values
-  puts $handle [format "%5d %11s %10s %10s %11s %9s %14s %18s %5s %4s" $index [dict get $values setup_wns_slow_ps] \
+  puts $handle [format "%5d %11s %10s %10s %11s %9s %14s %18s %5s %4s %13s" $index [dict get $values setup_wns_slow_ps] \
     [dict get $values hold_wns_fast_ps] [dict get $values hold_wns_slow_ps] [dict get $values setup_wns_fast_ps] \
     [dict get $values clk_skew_slow_ps] [dict get $values clk_insertion_slow_ps] [dict get $values clk_pin_slew_ps] \
-    [dict get $values max_slew_violations] [dict get $values max_capacitance_violations]]
+    [dict get $values max_slew_violations] [dict get $values max_capacitance_violations] \
+    [dict get $values scan_enable_over]]
 }
 close $handle
 finish_checks eco

@@ -1,8 +1,8 @@
 # leakage recovery on the routed database: logic cells with setup slack to spare take the RVT twin of their LVT
 # master, which has the same layout and pins, so no wire changes. Cells of the clock network, registers, clock gates
-# and latches keep their masters. Each batch takes the cells whose worst output slack is above a threshold; cells on
-# a path that then falls below the margin, and swapped cells next to it, go back to LVT, path by path, until no
-# such path holds or touches a swapped cell.
+# and latches keep their masters, and so do cells with no timed path at their outputs. Each batch takes the cells
+# whose worst output slack is above a threshold; cells on a path that then falls below the margin, and swapped cells
+# next to it, go back to LVT, path by path, until no such path holds or touches a swapped cell.
 
 proc leakage_candidates {} {
   set db [ord::get_db]
@@ -69,7 +69,11 @@ proc recover_leakage {margin thresholds slew_bound} {
     foreach candidate $candidates {
       lassign $candidate inst master twin outputs
       if {[dict exists $swapped [$inst getName]]} continue
-      if {[output_slack $outputs] > $threshold && [output_slew $outputs] < $slew_bound} {
+      # a cell with no timed path at its outputs, such as a buffer of the scan-enable tree under case analysis,
+      # keeps its master: the path-by-path check below cannot see what a slower master does to its loads' slew
+      # (run R21: RVT buffers in the scan_en tree, and four clock-gate SE pins over the sign-off's 0.32 ns at SS)
+      set slack [output_slack $outputs]
+      if {$slack < 1e9 && $slack > $threshold && [output_slew $outputs] < $slew_bound} {
         lappend batch $candidate
       }
     }
