@@ -53,8 +53,9 @@ formal-bad:
 signoff-ci:
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
-# the synthesized netlist against release 1.0's, with the SRAM clock gates as the only difference; stands in for the
-# sign-off's rtl check, which cannot pair registers once an SRAM clock passes a clock gate (signoff/pending)
+# the synthesized netlist against release 1.0's, with the SRAM clock gates as the only difference; stands beside the
+# sign-off's rtl check, which pairs the registers that synthesis merges or recodes only when they are listed as
+# retimed once an SRAM clock passes a clock gate, and then tests what they feed on random cycles alone
 RTL_DELTA_DIR = build/rtl_delta
 RTL_DELTA_NETLIST ?= build/flow/synth.v
 

@@ -248,3 +248,36 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,550
      - 58.5%
      - ``r21_eco_fix.rst``
+   * - R22
+     - probes of 1d19ca3's fixes: the rtl check again (same failure) and with the 232 merged or recoded registers listed as ``[[retimed]]`` (PASS, 7 of 7); the ECO stage on R19's route (0 violations, scan-enable SE pins at 105 ps); the route stage with ``scan_en`` freed for its repair; ``make route`` of 101bbe3 from an empty build folder, which repeated R19's route in every figure
+     - +14.9 (ECO probe)
+     - 0
+     - +1.3 (ECO probe)
+     - 0
+     - 0 (router)
+     - 93,585
+     - 12,550
+     - 58.5%
+     - ``r22_r24_release.rst``
+   * - R23
+     - ``make signoff`` from a clean checkout of 1d19ca3 with an empty build folder: stopped in the ECO stage on DRT-1231 (an SE pin of the scan-enable tree), its same-session fallback left 3,854 violations; the clock tree's mirroring differed from R19 by two cells
+     - +8.5 (routed)
+     - 0
+     - -9.0 (routed)
+     - 0
+     - 3,854 (ECO)
+     - 93,605 (global route)
+     - 12,552
+     - 58.5%
+     - ``r22_r24_release.rst``
+   * - R24
+     - ``make signoff`` from a clean checkout of ff6ca5d (release 1.1.1), reusing R19's stages and the ECO probe's stage (every stage digest equal): SIGNOFF PASS, 28 checks passed, all 21 own-check steps passed; power 32.91 mW, logic 10.00 mW
+     - +14.9
+     - 0
+     - +1.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,585
+     - 12,550
+     - 58.5%
+     - ``r22_r24_release.rst``
