@@ -114,11 +114,23 @@ R23: rebuild of 1d19ca3 from an empty build folder
   at 23:39:20, and ``make signoff`` with it (FAIL flow); no GDS was written.
 
 So freeing the nets beside each pin of the nets that a round routes again (cc4e640) does not always prevent
-DRT-1231. A likely reason, not yet shown: the freed nets include scan-enable nets of 40 to 70 loads, whose far pins
-then need access points beside wires that stay. R19's probes showed that a new session which frees the nets around
-the failing pin routes clean, and that a retry in the failed session does not; the ECO stage's fallback is of the
-second kind. The next step is to route each ECO round in a session of its own and, on DRT-1231, to free the nets
-around the named pin and route again in a new session. Until then a rebuild from nothing can stop in the ECO stage.
+DRT-1231. Three probes on R23's stages, after the release run, each the ECO stage of 1d19ca3 in a scratch tree:
+
+- The round replayed up to the detailed route (75 nets routed again and 4,831 beside their pins, against 4,756 in
+  R23): the failing flip-flop's SE net (47 pins) was neither routed again nor freed, and the flip-flop stood beside
+  none of the pins of the routed nets. Within 3 um of it no cell was new, moved or resized; only the fillers and
+  decaps that the round removes and places again had changed their cells in places. Its clock leaf (17 pins) was
+  among the freed nets.
+- Freeing beside the pins only the nets whose every pin lies beside them (no net that reaches a cell further away):
+  R23's route stopped on the same pin again, and R19's route, which cc4e640 had routed clean, stopped again on its
+  old pin (``u_solver.half\[4\].value\[13\]_reg/SE``). That change was not kept.
+
+So the cause is not settled. The failing pins so far are SE pins of SDFHx1 flip-flops whose own nets stay routed;
+candidates are the fillers and decaps that each round places again, and the router's incremental pin access. R19's
+probes showed that a new session which frees the nets around the failing pin routes clean, and that a retry in the
+failed session does not; the ECO stage's fallback is of the second kind. The next steps: place fill again only
+around the changed cells, and route each ECO round in a session of its own that, on DRT-1231, frees the nets around
+the named pin and routes again in a new session. Until then a rebuild from nothing can stop in the ECO stage.
 
 R24: release run of release 1.1.1
 ---------------------------------

@@ -58,7 +58,7 @@ Release 1.1 (2e50d68) lowered the power of one copy from 63.2 to 32.9 mW at the 
 
 Still open after release 1.1.1, with the reason:
 
-- A rebuild from an empty build folder can stop in the ECO stage on DRT-1231 (R19, R23): a pin on a net that the round routes again has no access point beside wires that stay, and the fallback, a second routing in the same session, does not recover (3,854 violations in R23). R19's probes showed that a new session that frees the nets around the named pin routes clean. Next: route each ECO round in a session of its own, retrying in a new session with the nets around a failing pin freed.
+- A rebuild from an empty build folder can stop in the ECO stage on DRT-1231 (R19, R23): a pin on a net that the round routes again has no access point beside wires that stay, and the fallback, a second routing in the same session, does not recover (3,854 violations in R23). R19's probes showed that a new session that frees the nets around the named pin routes clean; a probe that freed only nets lying wholly beside the routed pins failed on both R19's and R23's routes, and in R23 the failing pin's own net was not routed again, so the cause is not settled (run record R22 to R24). Next: place fill again only around the changed cells, and route each ECO round in a session of its own, retrying in a new session with the nets around a failing pin freed.
 - The clock-tree stage does not repeat to the byte: its `optimize_mirroring` mirrored 33,816 cells in R19 and R22 and 33,818 in R23 from the same placed database, and the global route then differs. What makes it vary is not known. Stages up to placement repeat to the byte; the global route repeated R19's in four probes from R19's clock-tree database and in R22, whose clock tree differed from R19's in one cell's orientation, and R22's detailed route repeated R19's in every figure.
 - Hold at FF is +1.3 ps, on a scan path between two gated branches that the ECO round's hold repair does not reach, and the flow's own port-register budget of 30 ps is met with little room (the sign-off's port skew is 34.0 ps against 45.2). Both need the ECO stage to repair named paths, and a new run.
 - The ECO stage's `repair_design` stops on RSZ-0074 at net `_013020_`, whose global route reaches the gcells of all its pins; the round's extraction, now read in a session of its own, shows no slew or capacitance miss.
