@@ -35,7 +35,7 @@ endif
 
 # clock tree, timing repair after it
 $(FLOW_BUILD_DIR)/cts.hash: $(CTS_START) FORCE
-	@flow/stamp.sh $@ $(CTS_START_STAMP) flow/cts.tcl $(BACKEND_COMMON)
+	@flow/stamp.sh $@ $(CTS_START_STAMP) flow/cts.tcl flow/mirror.tcl $(BACKEND_COMMON)
 
 $(FLOW_BUILD_DIR)/cts.odb: $(FLOW_BUILD_DIR)/cts.hash
 	$(call openroad_run,cts,flow/cts.tcl,CTS_START=$(CTS_START))
@@ -59,8 +59,21 @@ $(FLOW_BUILD_DIR)/eco.hash: $(FLOW_BUILD_DIR)/route.odb FORCE
 	@flow/stamp.sh $@ $(FLOW_BUILD_DIR)/route.hash flow/eco.tcl flow/leakage.tcl flow/scan_enable.tcl \
 	  flow/electrical_check.tcl $(BACKEND_COMMON)
 
+# one session per round until a round finds the targets met (eco_done) or the rounds run out, then the final step
+ECO_ROUNDS ?= 3
 $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco.hash
-	$(call openroad_run,eco,flow/eco.tcl)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@rm -f $(FLOW_BUILD_DIR)/eco_round*.odb $(FLOW_BUILD_DIR)/eco_round*.spef $(FLOW_BUILD_DIR)/eco_done \
+	  $(FLOW_REPORTS)/eco_state_*.txt
+	@round=1; while [ $$round -le $(ECO_ROUNDS) ] && [ ! -f $(FLOW_BUILD_DIR)/eco_done ]; do \
+	  echo "openroad flow/eco.tcl (eco round $$round)"; \
+	  ECO_STEP=round ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -no_init -exit \
+	    -log $(FLOW_LOGS)/eco_round$$round.log flow/eco.tcl > /dev/null \
+	    || { grep -h "FLOW-ERROR\|ERROR\|^Error" $(FLOW_LOGS)/eco_round$$round.log | head -40; \
+	         echo "see $(FLOW_LOGS)/eco_round$$round.log"; exit 1; }; \
+	  round=$$((round + 1)); \
+	done
+	$(call openroad_run,eco,flow/eco.tcl,ECO_STEP=final ECO_ROUNDS=$(ECO_ROUNDS))
 
 # final database, DEF and netlist
 $(FLOW_BUILD_DIR)/final.hash: $(FLOW_BUILD_DIR)/eco.odb FORCE

@@ -182,6 +182,42 @@ dict for {key value} [clock_figures] {
   puts [format "cts as built %-22s %s" $key $value]
 }
 
+# optimize_mirroring sorts nets of equal length in the order their objects lie in memory: from one placed
+# database it mirrored 33,816 cells in runs R19 and R22 and 33,818 in R23, and two probes with address
+# randomisation off (run R25) still differed by one cell, since this session's threads allocate memory in their
+# own order.
+# It runs in a session of its own, single-threaded and with address randomisation off (flow/mirror.tcl), and the
+# stage takes the orientations and origins that session chose.
+proc mirror_in_own_session {} {
+  global build_dir report_dir
+  set in $build_dir/cts_mirror.odb
+  set out $build_dir/cts_mirror.txt
+  file delete $out
+  file mkdir $report_dir
+  write_db $in
+  if {[catch {exec env MIRROR_IN=$in MIRROR_OUT=$out setarch [exec uname -m] -R openroad -no_init -exit \
+                flow/mirror.tcl > $report_dir/cts_mirror.log 2>@1}] || ![file exists $out]} {
+    flow_error "the mirroring session failed, see $report_dir/cts_mirror.log"
+    finish_checks cts
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach line [split [read [set handle [open $out]]][close $handle] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+) (R0|R90|R180|R270|MX|MY|MXR90|MYR90) (-?\d+) (-?\d+)$} $line -> name orient x y]
+        || [set inst [$block findInst $name]] eq "NULL"} {
+      flow_error "unread line in $out: $line"
+      finish_checks cts
+    }
+    # the mirroring flips a cell in its own sites: the origin moves with the orientation
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr count
+  }
+  file delete $in
+  puts "cts: $count cells mirrored in a session of their own"
+}
+
 # port budgets follow the tree, then timing repair
 set ::clock_tree_built 1
 read_sdc constraints/pimc.func.sdc
@@ -189,7 +225,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_buffer_percent
 detailed_placement
-optimize_mirroring
+mirror_in_own_session
 check_placement -verbose
 global_connect
 

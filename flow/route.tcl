@@ -51,7 +51,12 @@ if {$step eq "detailed"} {
   # and cloned nets as they were, and the ECO stage's resizer later stopped on such a net (RSZ-0074, run R14)
   estimate_parasitics -global_routing
   global_route -start_incremental
+  # repair_design leaves nets under case analysis alone, and the scan-enable tree was built at placement, before the
+  # tree moved every clock gate beside its registers' clock root: in run R21 the routed SE pins of four clock gates
+  # stood at 0.38 ns against the kit's 0.32, so scan_en is freed for this repair as at placement
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_buffer_percent
   detailed_placement
