@@ -16,7 +16,8 @@ source flow/scan_enable.tcl
 # Each round decides on the timing of a session that has just read its database and parasitics, as the sign-off
 # does: a round that repaired hold in the session that had routed and extracted the round before left the path
 # from u_fft_engine.product[1].product_re[31]_reg to u_bin_path.g_stage[7].tag[8]_reg/SI at +2.1 ps, where a new
-# session on the same files repaired it with one buffer to +13.1 ps (run R25).
+# session on the same files repaired it with one buffer to +13.1 ps (run R25). Within a round the resizer still
+# left that path alone, so scan-in pins under the margin get their own hold buffers (buffer_scan_in_holds).
 set step $::env(ECO_STEP)
 if {$step eq "round"} {
   set round $::env(ECO_ROUND)
@@ -265,6 +266,45 @@ proc fill_count {} {
   return $count
 }
 
+# scan-in pins whose hold slack at the fast corner is under the margin get a hold buffer of their own, read in the
+# round's new session before any repair (the incremental global route has opened, so it routes the new nets). In
+# run R25 the resizer's hold repair, run in the round's session after the incremental global route had opened,
+# reported the path from u_fft_engine.product[1].product_re[31]_reg to u_bin_path.g_stage[7].tag[8]_reg/SI
+# repaired (worst slack 10.2 ps) without a buffer on it, and the next round's session found it at +2.1 ps again,
+# in two rounds running. A flip-flop's output that feeds the next SI pin directly has no other cell to delay, so
+# the buffer goes on the SI pin alone.
+proc buffer_scan_in_holds {margin tag} {
+  global hold_scan_buffer
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins {}
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {[string match */SI $name] && [lsearch -exact $names $name] < 0} {
+      lappend names $name
+      lappend pins $pin
+      puts [format "eco: hold buffer for %s, slack %.1f ps" $name [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+  set index 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      flow_error "no pin [get_full_name $pin] to buffer for hold"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $hold_scan_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hold_${tag}_$index -net_name scan_hold_${tag}_net_$index
+    incr index
+  }
+  return $index
+}
+
 # a step's figures go to a file of their own, from which the final step writes the table of rounds
 proc write_state {index state} {
   global report_dir
@@ -312,6 +352,7 @@ if {$step eq "round"} {
   }
   set ::touched_nets {}
   global_route -start_incremental
+  set scan_holds [buffer_scan_in_holds $eco_hold_margin eco$round]
   if {[dict get $state clk_skew_slow_ps] > $skew_budget} {
     balance_clock {} {} 1
   }

@@ -81,6 +81,8 @@ set eco_setup_margin 10
 set eco_hold_margin 10
 # a round follows while hold at the fast corner is under this floor, in ps: run R24 signed off at +1.3 ps
 set eco_hold_floor 6
+# the hold buffer that the ECO stage puts on a scan-in pin under the hold margin (flow/eco.tcl)
+set hold_scan_buffer HB1xp67_ASAP7_75t_L
 set eco_slew_margin 10
 # leakage recovery: a cell takes its RVT master while its worst output slack at the slow corner is above a threshold,
 # tried from the largest down, and no path that holds an RVT cell ends below the margin; output slew in ps
