@@ -35,14 +35,14 @@ The chip provides horizontal M8 straps over the row of copies:
 
 The crossings are the block's feed points in the sign-off IR drop analysis. ``scripts/power_sources.py`` (``make power-sources``) finds them on the block's database at this pitch and writes ``signoff/pimc.power.toml``, which the sign-off configuration includes. The M8 straps themselves, M9 and the bumps are the chip's and are left out of the block's drop: a chip analysis adds their drop on top.
 
-Under the bench's sustained workload at SS, one copy draws 32.9 mW, of which 22.9 mW is in the SRAMs, and its static drop from these feed points is 0.82% (5.2 mV) at worst (run R24, release 1.1.1; the same in run R16). Release 1.0 drew 63.2 mW, of which 51.2 mW in the SRAMs, with a drop of 0.94% (5.9 mV) (run R14). The SRAM figures are each SRAM's Liberty power, from the platform's typical-only view, plus the specification's 2.0 mW added to each SRAM: 3.12 plus 2.0 mW each in R14, and 0.29 plus 2.0 mW each in R16, where an SRAM's clock reaches it only in the cycles that access it. Both figures are therefore estimates.
+Under the bench's sustained workload at SS, one copy draws 32.9 mW, of which 22.9 mW is in the SRAMs, and its static drop from these feed points is 0.81% (5.1 mV) at worst (run R26, release 1.1.2; 0.82% in runs R16 and R24). Release 1.0 drew 63.2 mW, of which 51.2 mW in the SRAMs, with a drop of 0.94% (5.9 mV) (run R14). The SRAM figures are each SRAM's Liberty power, from the platform's typical-only view, plus the specification's 2.0 mW added to each SRAM: 3.12 plus 2.0 mW each in R14, and 0.29 plus 2.0 mW each in R16, where an SRAM's clock reaches it only in the cycles that access it. Both figures are therefore estimates.
 
 Clocks and resets
 -----------------
 
-``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the registers of run R24 (release 1.1.1), without derates, is:
+``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the registers of run R26 (release 1.1.2), without derates, is:
 
-.. list-table:: ``clk`` latency from the pin, run R24 (``make clock-report``)
+.. list-table:: ``clk`` latency from the pin, run R26 (``make clock-report``)
    :header-rows: 1
 
    * - corner
@@ -50,17 +50,17 @@ Clocks and resets
      - earliest, latest (ps)
      - skew (ps)
    * - SS
-     - 301.5
-     - 273.8, 334.0
-     - 60.1
+     - 300.7
+     - 273.1, 336.4
+     - 63.3
    * - TT
-     - 241.1
-     - 220.6, 272.2
-     - 51.6
+     - 240.2
+     - 217.9, 274.6
+     - 56.7
    * - FF
-     - 208.9
-     - 190.8, 244.7
-     - 53.9
+     - 208.0
+     - 187.9, 240.6
+     - 52.6
 
 The eight copies have the same tree, so the chip balances them by giving their ``clk`` pins equal latency, within the skew that the crossing budgets leave. A chip tree that cannot reach the pins equally must add the difference to the budgets of the crossings concerned. ``hclk`` reaches the fabric-side registers with a mean of 73 ps at SS and is not balanced against ``clk``, since every crossing between them is synchronized.
 

@@ -385,7 +385,7 @@ A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits th
 
 **Clock.** ``clk`` enters on the south edge east of the south SRAM row, over logic rows, so the root buffer sits at the pin. A trunk runs north to a balanced tree. The farthest sink is about 360 um of wire away. Each SRAM's clock gate stands beside the SRAM's clock pin and drives it through one buffer, since the pin carries 25 fF, and the gate is balanced like the register gates. Its enable is the SRAM's ``ce`` with no reset term, because the macro has no reset and the record SRAM's ``ce`` is high throughout the clear sequence. The insertion budget at the slow corner is below.
 
-.. list-table:: Clock insertion budget, SS, with the path to the latest sink (``make clock-report``, no derates): release 1.0 (runs R11, R13 and R14, equal), the release 1.1 candidate (run R16) and release 1.1.1 (run R24)
+.. list-table:: Clock insertion budget, SS, with the path to the latest sink (``make clock-report``, no derates): release 1.0 (runs R11, R13 and R14, equal), the release 1.1 candidate (run R16), release 1.1.1 (run R24) and release 1.1.2 (run R26)
    :header-rows: 1
 
    * - stage
@@ -393,9 +393,11 @@ A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits th
      - R14 (ps)
      - R16 (ps)
      - R24 (ps)
+     - R26 (ps)
    * - root buffer at the pin
      - 30
      - 22.7
+     - 22.8
      - 22.8
      - 22.8
    * - trunk to the band centre, about 150 um on M5, with a bank of repeaters and a branch driver
@@ -403,38 +405,44 @@ A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits th
      - 107.0
      - 90.7
      - 96.2
+     - 94.9
    * - delay cells that balance the gated and free branches
      - 
      - 80.7
      - 88.9
      - 135.3
+     - 136.3
    * - clock gate
      - 
      - 27.6
      - 21.9
+     - none (a free register)
      - none (a free register)
    * - balanced branch and leaf levels below the gate (three)
      - 190
      - 102.2
      - 114.0
      - 79.6
+     - 82.4
    * - margin
      - 50
      - 9.8
      - 11.6
      - 16.0
+     - 13.6
    * - total
      - 350
      - 340.2
      - 338.4
      - 334.0
+     - 336.4
 
-The first plan counted the gates and the balancing inside the branch levels. The balancing cells bring every branch to the latest one, so the margin left at SS is small. In R16 the branch drivers, feeds and leaves are BUFx12 where R14 had BUFx24 and BUFx16f: the lighter loads took 16 ps off the trunk, and the smaller leaves gave 12 ps of it back below the gate. Every register and SRAM clock pin is held to 45 ps of slew on the placement's parasitics when the tree is built, so that the routed tree stays under the 60 ps limit (43.9 ps worst at SS in R16, 43.4 ps in R24). In R24 the latest sink is a register without a gate, whose region
-root follows four delay cells.
+The first plan counted the gates and the balancing inside the branch levels. The balancing cells bring every branch to the latest one, so the margin left at SS is small. In R16 the branch drivers, feeds and leaves are BUFx12 where R14 had BUFx24 and BUFx16f: the lighter loads took 16 ps off the trunk, and the smaller leaves gave 12 ps of it back below the gate. Every register and SRAM clock pin is held to 45 ps of slew on the placement's parasitics when the tree is built, so that the routed tree stays under the 60 ps limit (43.9 ps worst at SS in R16, 43.4 ps in R24, 42.6 ps in R26). In R24 and R26 the latest sink is a register without a gate, whose
+region root follows four delay cells.
 
-Skew must stay under 80 ps at the slow corner (66.5 ps in R16, 60.1 ps in R24).
+Skew must stay under 80 ps at the slow corner (66.5 ps in R16, 60.1 ps in R24, 63.3 ps in R26).
 
-**Power.** Power and IR drop are judged at SS under the bench's workload. Each SRAM counts with its Liberty power, which charges its clock pin's energy on every edge that reaches it, plus the 2.0 mW that the requirements add to each SRAM. The SRAM clocks are gated by their chip enables, clock gates sit in front of every register bank that idles, and the clock tree is SLVT for its insertion delay, with drivers no larger than BUFx16f. After routing, logic cells with more than 80 ps of setup slack take the RVT twin of their LVT cell. The sign-off's figures of runs R16 and R24 (release 1.1.1) against release 1.0 (run R14) are below (``make power-report``).
+**Power.** Power and IR drop are judged at SS under the bench's workload. Each SRAM counts with its Liberty power, which charges its clock pin's energy on every edge that reaches it, plus the 2.0 mW that the requirements add to each SRAM. The SRAM clocks are gated by their chip enables, clock gates sit in front of every register bank that idles, and the clock tree is SLVT for its insertion delay, with drivers no larger than BUFx16f. After routing, logic cells with more than 80 ps of setup slack take the RVT twin of their LVT cell. The sign-off's figures of runs R16, R24 (release 1.1.1) and R26 (release 1.1.2) against release 1.0 (run R14) are below (``make power-report``).
 
 .. list-table:: Power at SS under the workload, mW
    :header-rows: 1
@@ -443,11 +451,14 @@ Skew must stay under 80 ps at the slow corner (66.5 ps in R16, 60.1 ps in R24).
      - R14
      - R16
      - R24
+     - R26
    * - SRAMs, Liberty power
      - 31.21
      - 2.92
      - 2.92
+     - 2.92
    * - SRAMs, 2.0 mW each added
+     - 20.00
      - 20.00
      - 20.00
      - 20.00
@@ -455,24 +466,29 @@ Skew must stay under 80 ps at the slow corner (66.5 ps in R16, 60.1 ps in R24).
      - 5.45
      - 3.88
      - 3.88
+     - 3.86
    * - registers
      - 2.72
+     - 2.70
      - 2.70
      - 2.70
    * - combinational cells
      - 3.85
      - 3.42
      - 3.42
+     - 3.44
    * - logic (all but the SRAMs)
      - 12.02
      - 10.00
      - 10.00
+     - 10.01
    * - total
      - 63.24
      - 32.92
      - 32.91
+     - 32.93
 
-The goals are at most 40.0 mW in all and 11.0 mW outside the SRAMs. Of the logic's 1.32 mW of leakage in R16, 0.67 mW is in SLVT cells (mostly the tree), 0.59 mW in LVT and 0.06 mW in the 45,750 RVT cells; in R24, 0.67, 0.60 and 0.05 mW in 45,833 RVT cells. Cells with no timed path at their outputs, such as the buffers of the ``scan_en`` tree, keep their LVT cells since release 1.1.1, because the recovery's path check cannot see what a slower cell does to their loads' slew.
+The goals are at most 40.0 mW in all and 11.0 mW outside the SRAMs. Of the logic's 1.32 mW of leakage in R16, 0.67 mW is in SLVT cells (mostly the tree), 0.59 mW in LVT and 0.06 mW in the 45,750 RVT cells; in R24, 0.67, 0.60 and 0.05 mW in 45,833 RVT cells; in R26, 0.68, 0.60 and 0.05 mW in 45,634 RVT cells. Cells with no timed path at their outputs, such as the buffers of the ``scan_en`` tree, keep their LVT cells since release 1.1.1, because the recovery's path check cannot see what a slower cell does to their loads' slew.
 
 
 Verification

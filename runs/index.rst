@@ -281,3 +281,36 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,550
      - 58.5%
      - ``r22_r24_release.rst``
+   * - R25
+     - probes on R19's and R23's stored stages: the ECO stage with fill replaced only beside changed cells still stopped on DRT-1231 at both pins; with every net whose wire touches a pin in more than one global-routing cell routed again, both routed clean; two clock-tree runs with the mirroring in a session of its own were equal to the byte
+     - +15.8 (R23 route, one round)
+     - 0
+     - +10.0 (R23 route, one round)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - 
+     - ``r25_r27_rebuild.rst``
+   * - R26
+     - ``make signoff`` from a clean checkout of ed43017 (release 1.1.2) with an empty build folder, 154 minutes: SIGNOFF PASS, 28 checks passed, all 21 own-check steps passed; power 32.93 mW, logic 10.01 mW
+     - +16.9
+     - 0
+     - +10.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 93,846
+     - 12,574
+     - 58.5%
+     - ``r25_r27_rebuild.rst``
+   * - R27
+     - ``make eco`` from a clean checkout of ed43017 with an empty build folder, beside R26, 113 minutes: every stage equal to R26's, to the byte through the clock tree and in logs, DEF, guides and parasitics after it
+     - +16.9
+     - 0
+     - +10.2
+     - 0
+     - 0 (router)
+     - 93,846
+     - 12,574
+     - 58.6% (ECO report)
+     - ``r25_r27_rebuild.rst``

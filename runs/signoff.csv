@@ -2,17 +2,17 @@ name,figure,value
 pimc,bench_bus_latency_cycles,9
 pimc,bench_cycles_per_bin,2
 pimc,bench_fft_cycles,4120
-pimc,cell_area_um2,12550.3
+pimc,cell_area_um2,12573.9
 pimc,core_area_um2,45817.9
 pimc,die_area_um2,46294.4
 pimc,excepted_endpoints,466
 pimc,exceptions,10
-pimc,hold_slack_ns,0.001288
-pimc,logic_power_mw,9.99836
+pimc,hold_slack_ns,0.010187
+pimc,logic_power_mw,10.0108
 pimc,max_delays_ns,0.9
 pimc,period_ns,0.904224
-pimc,power_mw,32.914
-pimc,setup_slack_ns,0.014896
+pimc,power_mw,32.9262
+pimc,setup_slack_ns,0.016881
 pimc,synth_cells,84080
 pimc,timed_endpoints,40738
-pimc,wire_length_um,662379
+pimc,wire_length_um,662354

@@ -4,37 +4,54 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 ![routed pimc](doc/images/final.png)
 
-The picture shows the routed design of run R24 (the layout of release 1.1.1) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
+The picture shows the routed design of run R26 (the layout of release 1.1.2, built from an empty build folder) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
 
-**Status: release 1.1.1 is commit ff6ca5d, signed off by its release run R24: SIGNOFF PASS** with 28 checks passed and the rest not applicable, both power goals met (32.9 mW against 40.0, 10.0 mW outside the SRAMs against 11.0) and all 21 own-check steps passing; `signoff/pending` is empty. It closes the power-recovery job: release 1.1 (2e50d68, run R20) had the same function and power but was left SIGNOFF OPEN on the `rtl` check. The `rtl` check now passes because the registers that synthesis merges, recodes or moves ahead of the ROMs are listed as `[[retimed]]` in `signoff/pimc.toml`, as the command's help prescribes; what they feed rests on the check's random cycles, not on a proof (see Known weaknesses). Release 1.1.1's layout was built from an empty build folder (run R19, through detailed routing) and by the ECO stage of the release commit (run R22) and reused by R24 through the stage digests; a rebuild of the same flow from nothing can still stop in the ECO stage on DRT-1231, as run R23 did (open items). Release 1.0 (aa6a23b, run R14) still rebuilds from its own checkout; release 1.1 (2e50d68) rebuilds from its stored stages (run R20), and from nothing it stopped in the ECO stage (run R19).
+**Status: release 1.1.2 is commit ed43017, signed off by its release run R26: SIGNOFF PASS** with 28 checks passed and the rest not applicable, both power goals met (32.9 mW against 40.0, 10.0 mW outside the SRAMs against 11.0) and all 21 own-check steps passing; `signoff/pending` and `tb/pending` are empty. R26 was `make signoff` from a clean clone with `build/` linked to an empty folder and an empty `HOME`: every stage, from synthesis to the views, was built in the run, which took 154 minutes with the sign-off. R27, a second build of the same commit from another empty folder beside it, repeated every stage through the ECO stage: to the byte through the clock tree, and in its logs, DEF, guides and parasitics after it (run record R25 to R27). Release 1.1.2 closes the rebuild job: release 1.1.1 (ff6ca5d, run R24) had the same function and power but had been signed off on stored stages, since the same flow built from nothing stopped in the ECO stage on DRT-1231 (R19, R23). Release 1.0 (aa6a23b, run R14) still rebuilds from its own checkout.
 
 ## Targets and measured results
 
-Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of run R24, the release run of release 1.1.1 (`make signoff` from a clean checkout of ff6ca5d; run record R22 to R24). Release 1.0's (run R14, aa6a23b) are given where they differ.
+Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of run R26, the release run of release 1.1.2 (`make signoff` from a clean checkout of ed43017 with an empty build folder; run record R25 to R27). Release 1.0's (run R14, aa6a23b) are given where they differ.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, workload at SS | at most 40.0 mW | 32.9 mW (release 1.0: 63.2 mW) | R24, ff6ca5d |
-| power outside the SRAMs | at most 11.0 mW | 10.0 mW (release 1.0: 12.0 mW) | R24, ff6ca5d |
-| SRAM power as the sign-off counts it | Liberty power plus 2.0 mW each | 22.9 mW: 0.29 mW of Liberty power (clock-pin energy of accessed cycles, leakage) plus 2.0 mW, for each of ten SRAMs (release 1.0: 3.12 plus 2.0 mW each) | R24, ff6ca5d |
-| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +14.9 ps at SS (worst of all corners and both modes), TNS 0 (release 1.0: +10.1) | R24, ff6ca5d |
-| hold at SS, TT and FF, both modes | >= 0 | +1.3 ps at FF, +9.3 ps at TT, +18.6 ps at SS (release 1.0: +2.9, +8.6, +12.3) | R24, ff6ca5d |
-| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 334.0 ps, 60.1 ps (own script, no derates; TT 272.2 and 51.6, FF 244.7 and 53.9; release 1.0: 340.2 and 72.3) | R24, ff6ca5d |
-| clock-pin slew | at most 60 ps at TT | 38.3 ps at TT (43.4 at SS, 36.7 at FF), no pin over 60 ps at any corner or mode | R24, ff6ca5d |
-| data slew and capacitance | Liberty and SDC limits | met at every corner: worst slew 0.294 ns at SS against 0.32; the `scan_en` tree's worst load 239 ps in the ECO stage's own check | R24, ff6ca5d |
-| static IR drop per rail at SS | at most 3% | 0.82% (5.2 mV), fed at the chip's M8 straps every 20 um (integration document) | R24, ff6ca5d |
-| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | bus within 7.5 ps at setup and 7.4 ps at hold, `ahb_hrdata` 2.5 ps, `scan_out` 2.4 ps, at SS, TT and FF | R24, ff6ca5d |
-| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R24 |
-| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R24 |
-| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R24 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R24, ff6ca5d |
-| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R24, ff6ca5d |
-| final netlist against the RTL (`rtl`) | every register and output proved or settled | passed: 98 of 98 outputs, 8,253 of 9,382 registers and 1,372 of 1,390 SRAM inputs proved, the rest (1,147 points behind the 232 `[[retimed]]` registers) settled by 64 random runs of 20,000 cycles with no difference; `make rtl-delta` passes beside it | R24, ff6ca5d |
-| cells | about 52,000 first planned, corrected to the measured count | 85,291 after placement, 93,585 routed (without fill) | R24, ff6ca5d |
-| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.5% routed | R24, ff6ca5d |
+| power, workload at SS | at most 40.0 mW | 32.9 mW (release 1.0: 63.2 mW) | R26, ed43017 |
+| power outside the SRAMs | at most 11.0 mW | 10.0 mW (release 1.0: 12.0 mW) | R26, ed43017 |
+| SRAM power as the sign-off counts it | Liberty power plus 2.0 mW each | 22.9 mW: 0.29 mW of Liberty power (clock-pin energy of accessed cycles, leakage) plus 2.0 mW, for each of ten SRAMs (release 1.0: 3.12 plus 2.0 mW each) | R26, ed43017 |
+| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +16.9 ps at SS (worst of all corners and both modes), TNS 0 (release 1.0: +10.1) | R26, ed43017 |
+| hold at SS, TT and FF, both modes | >= 0 | +10.2 ps at FF, +19.2 ps at TT, +20.2 ps at SS, equal in both modes (release 1.0: +2.9, +8.6, +12.3) | R26, ed43017 |
+| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 336.4 ps, 63.3 ps (own script, no derates; TT 274.6 and 56.7, FF 240.6 and 52.6; release 1.0: 340.2 and 72.3) | R26, ed43017 |
+| clock-pin slew | at most 60 ps at TT | 37.4 ps at TT (42.6 at SS, 36.3 at FF), no pin over 60 ps at any corner or mode | R26, ed43017 |
+| data slew and capacitance | Liberty and SDC limits | met at every corner: worst slew 0.307 ns at SS against 0.32; no `scan_en` tree load over 288 ps in the ECO stage's own check | R26, ed43017 |
+| static IR drop per rail at SS | at most 3% | 0.81% (5.1 mV), fed at the chip's M8 straps every 20 um (integration document) | R26, ed43017 |
+| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | bus within 7.5 ps at setup and 7.3 ps at hold, `ahb_hrdata` 2.5 ps, `scan_out` 2.4 ps, at SS, TT and FF | R26, ed43017 |
+| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R26 |
+| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R26 |
+| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R26 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R26, ed43017 |
+| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R26, ed43017 |
+| final netlist against the RTL (`rtl`) | every register and output proved or settled | passed: 98 of 98 outputs, 8,254 of 9,382 registers and 1,372 of 1,390 SRAM inputs proved, the rest (1,146 points behind the 232 `[[retimed]]` registers) settled by 64 random runs of 20,000 cycles with no difference; `make rtl-delta` passes beside it | R26, ed43017 |
+| cells | about 52,000 first planned, corrected to the measured count | 85,291 after placement, 93,846 routed (without fill) | R26, ed43017 |
+| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.5% routed | R26, ed43017 |
 | die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
-| SLVT share (`make slvt-share`) | at most 32% | 4.7% (RVT 49.0%) | R24, ff6ca5d |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R24, ff6ca5d |
+| SLVT share (`make slvt-share`) | at most 32% | 4.8% (RVT 48.6%) | R26, ed43017 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R26, ed43017 |
+
+## Release 1.1.2
+
+Release 1.1.2 (ed43017) is release 1.1.1's design (same RTL, function, clock, ports, outline, limits and bench) with a flow whose layout comes out of `make signoff` from an empty build folder. The changes, each named after the run that called for it (run record R25 to R27):
+
+- ECO stage, DRT-1231 (R19, R23): the route stage had left the net of a flip-flop's SE pin with a wire that ends on the pin's 1 um M2 strap one global-routing cell away from the access point it used. In an incremental run the detailed router takes such a pin into every region that holds the wire end and stops where the region holds none of its access points. Each round now routes again every net whose kept wire touches one of its pins in more than one global-routing cell (about 2,000 to 2,700 nets a round). With this, R19's and R23's routes, which had stopped, route clean. The same-session fallback is gone: a round that cannot route fails the stage.
+- ECO stage, one session per round: each round opens the last database and its extraction in a new OpenROAD session and decides on that timing, as the sign-off does; the final step recovers leakage after the last round (the RVT twins keep every pin and shape, so no routing follows a swap) and takes its figures from a session of its own. A round replaces fill and decaps only beside the cells it changed.
+- ECO stage, hold: the FF hold path that R24 signed off at +1.3 ps (`u_fft_engine.product[1].product_re[31]_reg` to `u_bin_path.g_stage[7].tag[8]_reg/SI`, no cell between) was reported repaired by the resizer within a round without a buffer on it. Each round now gives every scan-in pin under the 10 ps hold margin at FF a hold buffer of its own (69 in R26), a round follows while hold at FF is under 6 ps, and the final step reports hold at FF in the scan-shift mode too and fails the stage if hold in either mode, or setup at SS, is negative (seen to fail on R23's unrepaired route: -1.5 ps in both modes).
+- Clock-tree stage: `optimize_mirroring` orders nets of equal length by where they lie in memory and mirrored 33,816 or 33,818 cells from one placed database (R19, R22, R23). It now runs in a single-threaded session of its own with address randomisation off, and the stage takes that session's orientations; the stage repeats to the byte.
+- Route stage: `scan_en` is freed from case analysis for the repair after global routing (as 1d19ca3 had it), so the tree's loads moved by the clock tree are repaired before detailed routing (R21's `electrical` report; 5 slew violations buffered in R26).
+
+Release runs (run record R25 to R27):
+
+- R26, the release run: `make signoff` from a clean clone of ed43017 with `build/` linked to an empty folder, an empty `HOME` and `SIGNOFF_ARGS=--record`, started 03:48:49 UTC. It ended at 06:22:42 after 154 minutes: SIGNOFF PASS, 28 checks passed, 21 of 21 own-check steps. The ECO stage ran two rounds (69 scan-in hold buffers in the first) and a third session that found every target met: setup +16.9 ps at SS, hold +10.2 ps at FF in both modes, 0 router violations in every round, 45,634 cells RVT.
+- R27, beside it: `make eco` from another clean clone of ed43017 and another empty build folder, 113 minutes to the end of the ECO stage. Synthesis, floorplan, global placement, placement and the clock tree are equal to R26's to the byte; from the global route on, the databases differ from R26's in 8 to 20 bytes, while the logs, the DEF files, the global-routing guides, the extracted parasitics (but for their date line) and the ECO report are equal. What those bytes hold was not found.
+
+Which releases rebuild from nothing: release 1.0 (aa6a23b) does (R14). Release 1.1 (2e50d68) stopped in the ECO stage from an empty folder (R19). Release 1.1.1 (ff6ca5d) was not rebuilt from nothing: its stages up to detailed routing are R19's, and its ECO stage stopped on DRT-1231 on the route of 1d19ca3, which differs from it only in the route stage's `scan_en` repair (R23). Whether a rebuild of it stops depends on where the route leaves those wires; it has not been tried. Release 1.1.2 does (R26, R27).
 
 ## Release 1.1.1
 
@@ -56,12 +73,13 @@ Release 1.1 (2e50d68) lowered the power of one copy from 63.2 to 32.9 mW at the 
 
 ## Open items
 
-Still open after release 1.1.1, with the reason:
+Still open after release 1.1.2, with the reason:
 
-- A rebuild from an empty build folder can stop in the ECO stage on DRT-1231 (R19, R23): a pin on a net that the round routes again has no access point beside wires that stay, and the fallback, a second routing in the same session, does not recover (3,854 violations in R23). R19's probes showed that a new session that frees the nets around the named pin routes clean; a probe that freed only nets lying wholly beside the routed pins failed on both R19's and R23's routes, and in R23 the failing pin's own net was not routed again, so the cause is not settled (run record R22 to R24). Next: place fill again only around the changed cells, and route each ECO round in a session of its own, retrying in a new session with the nets around a failing pin freed.
-- The clock-tree stage does not repeat to the byte: its `optimize_mirroring` mirrored 33,816 cells in R19 and R22 and 33,818 in R23 from the same placed database, and the global route then differs. What makes it vary is not known. Stages up to placement repeat to the byte; the global route repeated R19's in four probes from R19's clock-tree database and in R22, whose clock tree differed from R19's in one cell's orientation, and R22's detailed route repeated R19's in every figure.
-- Hold at FF is +1.3 ps, on a scan path between two gated branches that the ECO round's hold repair does not reach, and the flow's own port-register budget of 30 ps is met with little room (the sign-off's port skew is 34.0 ps against 45.2). Both need the ECO stage to repair named paths, and a new run.
-- The ECO stage's `repair_design` stops on RSZ-0074 at net `_013020_`, whose global route reaches the gcells of all its pins; the round's extraction, now read in a session of its own, shows no slew or capacitance miss.
+- From the global route on, the databases of two builds from empty folders differ in 8 to 20 bytes, while their logs, DEF files, guides and extracted parasitics are equal (R26 against R27). What the bytes hold was not found; every figure and the layout repeat.
+- Within an ECO round the resizer reported the FF hold path into `u_bin_path.g_stage[7].tag[8]_reg/SI` repaired without a buffer on it (R25); a new session on the same files repaired it. Why was not found; the scan-in hold buffers stand in for it, and other hold paths still rest on the resizer's own count, checked by the next round's session.
+- For R23's failing pin the region boundary that the router stopped at was not established (R19's wire end lies on a global-routing cell boundary that is a region edge if the first pass's regions are seven cells wide from the origin, which was not read from the run). The rule that routes again every net whose wire touches a pin in more than one global-routing cell covers both, and costs about 2,000 nets of routing a round.
+- The ECO stage's `repair_design` stops on RSZ-0074 at net `_013020_`: its guides end at the column boundary x = 137.94 um and its driver's pin lies at x = 138.08 um, in the next column (R25). The rounds' extraction and the final step's own session show no slew or capacitance miss.
+- The flow's port-register budget of 30 ps is met with little room: the sign-off's port skew is 37.2 ps against 45.2 (R26).
 - Register clock gating was measured and not extended: 90.6 to 97.2% of the datapath units' registers are behind gates; the free ones are pin registers, the handshake bundles, counters and control state, about 0.7 mW at most. Operand isolation was not done, since the multiplier operands already sit behind their stages' gates.
 - Figures that rest on the platform's typical-only SRAM view (paths that touch an SRAM, power, IR drop) are estimates.
 
@@ -73,14 +91,14 @@ Release 1.0 is commit aa6a23b, signed off by its release run R14 (`make signoff`
 
 Closed: the specification, interface and design review, including the review of the release 1.1 changes; the reference model and its cases; the RTL with its one release 1.1 change; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with gated SRAM clocks and slew-bounded leaves, routing on M2 to M7, the ECO stage with leakage recovery, fill, GDS and the hand-off views with early and late timing models; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, the back-end bad cases, the power report, and the netlist delta against release 1.0 beside the sign-off's `rtl` check).
 
-Open: the open items above, first among them a rebuild from nothing that can stop in the ECO stage.
+Open: the open items above.
 
 ## Known weaknesses
 
-- The sign-off's `rtl` check proves 28,099 of 29,246 compare points; the 1,147 behind the 232 registers listed as `[[retimed]]` rest on 64 random runs of 20,000 cycles, and 1,109 registers behind the list never changed in those cycles, so for them the check shows nothing (run R24's notes). The same registers were paired by release 1.0's check without a list; the check stops pairing them once an SRAM clock passes a clock gate (run record R18). `make rtl-delta`, beside it, compares two synthesized netlists and takes the proof against the RTL from release 1.0's sign-off through a digest; it reads the SRAM gates' function from their cell and pins. Keeping the registers' names through synthesis, the command's other remedy, was not tried, since it changes every stage. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run in full.
+- The sign-off's `rtl` check proves 28,100 of 29,246 compare points; the 1,146 behind the 232 registers listed as `[[retimed]]` rest on 64 random runs of 20,000 cycles, and 1,109 registers behind the list never changed in those cycles, so for them the check shows nothing (run R26's notes; R24's were 1,147 and 1,109). The same registers were paired by release 1.0's check without a list; the check stops pairing them once an SRAM clock passes a clock gate (run record R18). `make rtl-delta`, beside it, compares two synthesized netlists and takes the proof against the RTL from release 1.0's sign-off through a digest; it reads the SRAM gates' function from their cell and pins. Keeping the registers' names through synthesis, the command's other remedy, was not tried, since it changes every stage. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run in full.
 
-- The clock-tree stage does not repeat to the byte (mirroring), so a rebuild from nothing can fail where a stored build passes (R23). The `scan_en` tree is repaired in the ECO stage only where its routed slew is over the target; the tree built at placement, before the clock tree moves the gates, has no margin of its own.
-- The margins are thin: hold +1.3 ps at FF and clock insertion 16.0 ps under its 350 ps budget at SS. A rebuild whose placement differs can miss.
+- The `scan_en` tree is built at placement and repaired after global routing and, where its routed slew is over 288 ps, in the ECO rounds; nothing times it, since both modes hold it by case analysis.
+- Margins at release 1.1.2 (R26): setup +16.9 ps at SS, hold +10.2 ps at FF, clock insertion 13.6 ps under its 350 ps budget at SS. A rebuild whose placement differs can still miss the insertion budget.
 - The ECO stage repairs setup by Vt swap, sizing and buffering, and skips a `repair_design` that stops on RSZ-0074.
 - The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF; a chip load outside that range is not compared.
 - Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
