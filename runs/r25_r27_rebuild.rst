@@ -247,8 +247,11 @@ Repeatability, R26 against R27:
 - ``synth.v``, ``floorplan.odb``, ``place_global.odb``, ``place.odb`` and ``cts.odb`` are equal to the byte (the
   clock tree ``92fe5918...``; 33,817 cells mirrored in each).
 - ``route_global.odb`` differs: 8 bytes longer in R26 and different from there on, while the two logs are equal
-  line for line and the DEF files and the global-routing guides written from the two databases are equal. What the
-  8 bytes hold was not found.
+  line for line and the DEF files and the global-routing guides written from the two databases are equal. The first
+  byte that differs (offset 18,293,635) is an object index, 17,059 in R26 and 17,060 in R27, inside a run of equal
+  records that hold coordinates. The global-route stage is the first to run the detailed router's pin access
+  (``pin_access``, on four threads), which writes access points into the database; access points created in a
+  different order would give such indices. That is the likely cause; it was not confirmed.
 - ``route.odb``, ``eco_round1.odb``, ``eco_round2.odb`` and ``eco.odb`` differ by 20 bytes in length in the same
   way; the logs of the route stage and of every ECO step are equal line for line but for times and paths, the
   extracted parasitics (``route.spef``, ``eco_round1.spef``, ``eco_round2.spef``, ``eco.spef``) are equal but for

@@ -49,7 +49,7 @@ Release 1.1.2 (ed43017) is release 1.1.1's design (same RTL, function, clock, po
 Release runs (run record R25 to R27):
 
 - R26, the release run: `make signoff` from a clean clone of ed43017 with `build/` linked to an empty folder, an empty `HOME` and `SIGNOFF_ARGS=--record`, started 03:48:49 UTC. It ended at 06:22:42 after 154 minutes: SIGNOFF PASS, 28 checks passed, 21 of 21 own-check steps. The ECO stage ran two rounds (69 scan-in hold buffers in the first) and a third session that found every target met: setup +16.9 ps at SS, hold +10.2 ps at FF in both modes, 0 router violations in every round, 45,634 cells RVT.
-- R27, beside it: `make eco` from another clean clone of ed43017 and another empty build folder, 113 minutes to the end of the ECO stage. Synthesis, floorplan, global placement, placement and the clock tree are equal to R26's to the byte; from the global route on, the databases differ from R26's in 8 to 20 bytes, while the logs, the DEF files, the global-routing guides, the extracted parasitics (but for their date line) and the ECO report are equal. What those bytes hold was not found.
+- R27, beside it: `make eco` from another clean clone of ed43017 and another empty build folder, 113 minutes to the end of the ECO stage. Synthesis, floorplan, global placement, placement and the clock tree are equal to R26's to the byte; from the global route on, the databases differ from R26's in 8 to 20 bytes, while the logs, the DEF files, the global-routing guides, the extracted parasitics (but for their date line) and the ECO report are equal. The first difference is an object index one apart, likely from the order in which the multithreaded pin access writes access points (not confirmed).
 
 Which releases rebuild from nothing: release 1.0 (aa6a23b) does (R14). Release 1.1 (2e50d68) stopped in the ECO stage from an empty folder (R19). Release 1.1.1 (ff6ca5d) was not rebuilt from nothing: its stages up to detailed routing are R19's, and its ECO stage stopped on DRT-1231 on the route of 1d19ca3, which differs from it only in the route stage's `scan_en` repair (R23). Whether a rebuild of it stops depends on where the route leaves those wires; it has not been tried. Release 1.1.2 does (R26, R27).
 
@@ -75,7 +75,7 @@ Release 1.1 (2e50d68) lowered the power of one copy from 63.2 to 32.9 mW at the 
 
 Still open after release 1.1.2, with the reason:
 
-- From the global route on, the databases of two builds from empty folders differ in 8 to 20 bytes, while their logs, DEF files, guides and extracted parasitics are equal (R26 against R27). What the bytes hold was not found; every figure and the layout repeat.
+- From the global route on, the databases of two builds from empty folders differ in 8 to 20 bytes, while their logs, DEF files, guides and extracted parasitics are equal (R26 against R27). The first difference is an object index one apart, which fits the access points that the four-thread pin access of the global-route stage writes in its own order; that is not confirmed. Every figure and the layout repeat.
 - Within an ECO round the resizer reported the FF hold path into `u_bin_path.g_stage[7].tag[8]_reg/SI` repaired without a buffer on it (R25); a new session on the same files repaired it. Why was not found; the scan-in hold buffers stand in for it, and other hold paths still rest on the resizer's own count, checked by the next round's session.
 - For R23's failing pin the region boundary that the router stopped at was not established (R19's wire end lies on a global-routing cell boundary that is a region edge if the first pass's regions are seven cells wide from the origin, which was not read from the run). The rule that routes again every net whose wire touches a pin in more than one global-routing cell covers both, and costs about 2,000 nets of routing a round.
 - The ECO stage's `repair_design` stops on RSZ-0074 at net `_013020_`: its guides end at the column boundary x = 137.94 um and its driver's pin lies at x = 138.08 um, in the next column (R25). The rounds' extraction and the final step's own session show no slew or capacitance miss.
