@@ -23,7 +23,7 @@ define openroad_run
 	  || { grep -h "FLOW-ERROR\|ERROR\|^Error" $(FLOW_LOGS)/$(1).log | head -40; echo "see $(FLOW_LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan place-global place check-floorplan check-floorplan-bad check-flow-bad flow-clean FORCE
+.PHONY: register-report synth floorplan place-global place check-floorplan check-floorplan-bad check-flow-bad flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD_DIR)/synth.v
@@ -42,6 +42,13 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.hash
 	@echo "yosys flow/synth.tcl"
 	@RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl \
 	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+
+# what the stock optimisation would do to the RTL's registers, which the synthesis above keeps (a report)
+register-report:
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(FLOW_LOGS)/register_report.log -c flow/register_report.tcl \
+	  || { tail -20 $(FLOW_LOGS)/register_report.log; exit 1; }
+	@$(PYTHON_EXE) scripts/register_report.py $(FLOW_REPORTS)
 
 # floorplan, scan flops and power grid
 $(FLOW_BUILD_DIR)/floorplan.hash: $(FLOW_BUILD_DIR)/synth.v FORCE

@@ -27,13 +27,33 @@ foreach unit $units {
 }
 flatten
 
-# generic synthesis without the stock adder map
-synth -top $design -run :fine
-opt -fast -full
+# generic synthesis without the stock adder map, spelled out so that every register of the RTL comes through
+# under its own name, for the sign-off's register-by-register proof against the RTL:
+# - no fsm pass: fsm_recode re-encodes the solver's state register into new flops with no RTL name;
+# - -keepdc on opt, opt_expr and wreduce: opt_merge then merges no flip-flop whose initial value is undefined (all of
+#   ours) with an equal one, and opt_dff keeps a flip-flop whose input is constant rather than tying its output off
+#   (the carry-save bits, the pipeline copies and the instruction bits that the register report lists);
+# - memory -nordff: memory_dff would fold the registers behind the twiddle and program ROMs into the ROMs' read
+#   ports, and memory_map would then rebuild them on the address side.
+hierarchy -check -top $design
+yosys proc
+opt_expr -keepdc
+opt_clean
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
 memory_map
-opt -full
+opt -full -keepdc
 techmap
-opt -fast
+opt -fast -keepdc
 opt_clean -purge
 
 # name every flop after the net it drives, so scan and constraints find it

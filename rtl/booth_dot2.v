@@ -44,7 +44,10 @@ module booth_dot2 #(
   wire [PW-1:0]      total;
 
   reg  [PW-1:0]      csa_sum;
-  reg  [PW-1:0]      csa_carry;
+  // the tree's two lowest carry bits are 0 in every instance of this design (synthesis register report:
+  // constant, or equal to a constant, in all of them), so only the bits above them are registered and added, and
+  // the two lowest sum bits pass straight to the product
+  reg  [PW-1:2]      csa_carry;
   reg  [PW-1:0]      product;
 
   booth_pp #(
@@ -87,17 +90,19 @@ module booth_dot2 #(
 
   always @(posedge clk) begin
     csa_sum   <= tree_sum;
-    csa_carry <= tree_carry;
+    csa_carry <= tree_carry[PW-1:2];
   end
 
   prefix_add #(
-    .W(PW)
+    .W(PW - 2)
   ) u_add (
-    .x (csa_sum),
+    .x (csa_sum[PW-1:2]),
     .y (csa_carry),
     .ci(1'b0),
-    .s (total)
+    .s (total[PW-1:2])
   );
+
+  assign total[1:0] = csa_sum[1:0];
 
   always @(posedge clk)
     product <= total;

@@ -70,7 +70,12 @@ module fft_engine #(
   reg  [1:0]   shift;
   reg  [127:0] read_mux;
   reg  [127:0] read_word;
-  reg  [9:0]   twiddle_index [1:3];
+  // the indices of products 1 and 2 are the same step, shifted, so one step
+  // register serves both and only product 3's sum has its own; the synthesis
+  // register report found the shifted bits equal and the pad bits constant
+  reg  [7:0]   twiddle_step_q;
+  reg  [9:0]   twiddle_index_3;
+  wire [9:0]   twiddle_index [1:3];
 
   wire [127:0] butterfly_in;
   wire [143:0] butterfly_out;
@@ -297,10 +302,13 @@ module fft_engine #(
   end
 
   always @(posedge front_clk) begin
-    twiddle_index[1] <= {2'b00, twiddle_step};
-    twiddle_index[2] <= {1'b0, twiddle_step, 1'b0};
-    twiddle_index[3] <= {2'b00, twiddle_step} + {1'b0, twiddle_step, 1'b0};
+    twiddle_step_q  <= twiddle_step;
+    twiddle_index_3 <= {2'b00, twiddle_step} + {1'b0, twiddle_step, 1'b0};
   end
+
+  assign twiddle_index[1] = {2'b00, twiddle_step_q};
+  assign twiddle_index[2] = {1'b0, twiddle_step_q, 1'b0};
+  assign twiddle_index[3] = twiddle_index_3;
 
   // read data select
   always @(*) begin
