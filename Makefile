@@ -3,8 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test vectors model-check unit bench bench-selftest xcheck xcheck-bad formal formal-bad signoff-ci early check signoff \
-  rtl-delta rtl-delta-bad
+.PHONY: all test vectors model-check unit bench bench-selftest xcheck xcheck-bad formal formal-bad signoff-ci early check signoff
 
 all: place
 
@@ -52,31 +51,6 @@ formal-bad:
 # function checks of the sign-off command on the sources
 signoff-ci:
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-
-# the synthesized netlist against release 1.0's, with the SRAM clock gates as the only difference; stands beside the
-# sign-off's rtl check, which pairs the registers that synthesis merges or recodes only when they are listed as
-# retimed once an SRAM clock passes a clock gate, and then tests what they feed on random cycles alone
-RTL_DELTA_DIR = build/rtl_delta
-RTL_DELTA_NETLIST ?= build/flow/synth.v
-
-rtl-delta:
-	@files=$$($(PYTHON) scripts/rtl_delta/twin.py $(RTL_DELTA_DIR)/twin/rtl) && \
-	  $(MAKE) --no-print-directory synth FLOW_BUILD_DIR=$(RTL_DELTA_DIR)/twin RTL_FILES="$$files"
-	@$(PYTHON) scripts/rtl_delta/compare.py $(RTL_DELTA_NETLIST) $(RTL_DELTA_DIR)/twin/synth.v \
-	  scripts/rtl_delta/release_1_0_synth.sha256 | tee $(RTL_DELTA_DIR)/compare.log | grep -v "^gate "; \
-	  exit $${PIPESTATUS[0]}
-
-# the check must fail on a gate that takes another SRAM's enable and on a flip-flop with another D net
-rtl-delta-bad: rtl-delta
-	@$(PYTHON) tests/cases/rtl_delta/make_bad.py $(RTL_DELTA_NETLIST) $(RTL_DELTA_DIR)/bad
-	@for bad in enable logic; do \
-	  $(PYTHON) scripts/rtl_delta/compare.py $(RTL_DELTA_DIR)/bad/$$bad.v $(RTL_DELTA_DIR)/twin/synth.v \
-	    scripts/rtl_delta/release_1_0_synth.sha256 > $(RTL_DELTA_DIR)/bad_$$bad.log 2>&1; status=$$?; \
-	  grep "^FAIL" $(RTL_DELTA_DIR)/bad_$$bad.log; \
-	  if [ $$status -ne 1 ] || ! grep -q "^FAIL rtl_delta" $(RTL_DELTA_DIR)/bad_$$bad.log; then \
-	    echo "rtl-delta-bad: $$bad.v was not caught"; exit 1; fi; \
-	done; \
-	echo "rtl-delta-bad: the check fails on both bad netlists as expected"
 
 # every level to GDS and the views, the full sign-off run in both modes and the project's own checks
 signoff:

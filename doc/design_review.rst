@@ -1,7 +1,7 @@
 Erinome-PIMC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands. The power changes of release 1.1 (the SRAM clock gates, the smaller tree drivers and the leakage recovery to RVT) were reviewed in the same way by a reviewer who had no part in them, before the release run; its six cases are R3-1 to R3-6.
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands. The power changes of release 1.1 (the SRAM clock gates, the smaller tree drivers and the leakage recovery to RVT) were reviewed in the same way by a reviewer who had no part in them, before the release run; its six cases are R3-1 to R3-6. The synthesis register report of release 1.2 (``make register-report``: the registers of the RTL that the stock Yosys passes would merge with an equal register or tie to a constant) gave R4-1 to R4-4; a register that serves nothing was removed in the RTL, and one that serves the function stays and is kept by the synthesis.
 
 The "covered by" column names the bench run (``+test=...``), the unit test (``tests/unit/...``), the check or the run record that shows the fix.
 
@@ -169,4 +169,23 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - minor
      - The specification names the report that called for the RTL change, and the release run rebuilds and signs off every level from the changed RTL.
      - release run R16
-
+   * - R4-1
+     - Every Booth multiplier and two-product unit (32 instances) registered the compressor tree's two lowest carry bits, which are 0 in every instance: the register report found each of the 64 bits constant or equal to a constant, and the stock synthesis removed them, so the sign-off's ``rtl`` check could not pair them by name and release 1.1.2 listed them (with the sum bits behind them) as ``[[retimed]]``.
+     - minor
+     - RTL: ``booth_mul`` and ``booth_dot2`` register the carry bits above those two only; the final adder is two bits narrower and the two lowest sum bits pass straight to the product. No output changes.
+     - the bench's twelve runs, ``tests/unit/mul``, the ``rtl`` check of the release run
+   * - R4-2
+     - The FFT engine registered the twiddle indices of products 1 and 2 separately, though the second is the first shifted by one bit, each with constant pad bits: the register report found eight bits equal to another and four constant.
+     - minor
+     - RTL: one register holds the twiddle step for products 1 and 2, each index is wired from it, and product 3's index keeps its own register.
+     - the bench's twelve runs, ``tests/unit/fft``, the ``rtl`` check of the release run
+   * - R4-3
+     - Three registers equal another in every cycle: ``u_bin_path.clean1`` and ``spec_rd_en``, ``u_bin_path.weight_lane1[1]`` and ``two_words1``, ``u_cross_accum.result_first`` and ``update_second``.
+     - none
+     - Kept as copies that serve the function: ``spec_rd_en`` leaves the bin path for the FFT engine, which reads the spectrum SRAMs with it, while ``clean1`` starts the bin path's own pipeline; ``two_words1`` is kept apart so that the bus tag rank and the weight lane select do not share a flop (the RTL's own comment); ``update_second`` selects the 54-bit pair sum and opens two clock gates, ``result_first`` opens the even queue's gate and the overflow flag. The synthesis keeps both of each pair (``-keepdc``).
+     - the register report; the ``rtl`` check pairs each by name
+   * - R4-4
+     - Seven registers are constant in one instance only, by that instance's operands or by the program: the quadrant flags of the twiddle units of products 1 and 2 (``fold_neg_cos`` and ``neg_cos`` 0 in product 1, ``fold_neg_sin`` and ``neg_sin`` 1 in product 2, and product 1's two sine flags equal to product 2's), ``u_solver.ir_a[4]`` (no instruction of the solver's program names a register above 15 as its first operand) and ``u_solver.u_mul.u_mantissa.csa_sum[47]`` (1 for this instance's operands, whose top bit is 0; the cause within the tree was not traced).
+     - none
+     - Kept: the twiddle unit, the multiplier and the instruction format are each one design for all their uses, and removing the bits would need a variant per instance for seven flops. The synthesis keeps them (``-keepdc``).
+     - the register report; the ``rtl`` check pairs each by name

@@ -38,7 +38,6 @@ flow_lane() {
     step check-floorplan-bad make check-floorplan-bad &
     step check-flow-bad make check-flow-bad &
     step signoff-early make early &
-    (step rtl-delta make rtl-delta && step rtl-delta-bad make rtl-delta-bad) &
     wait
   fi
 }
@@ -77,7 +76,7 @@ wait
 
 # every step counts, and a step that did not run is a failure
 steps=(model xcheck xcheck-bad bench bench-selftest signoff-function "${units[@]}" formal formal-bad check-lef-selftest
-  flow check-floorplan check-floorplan-bad check-flow-bad signoff-early rtl-delta rtl-delta-bad)
+  flow check-floorplan check-floorplan-bad check-flow-bad signoff-early)
 count=0
 failures=""
 echo

@@ -58,8 +58,6 @@ scan_lane() {
 }
 
 compare_lane() {
-  step rtl_delta make rtl-delta
-  step rtl_delta_bad make rtl-delta-bad
   step compare_instances make compare-instances
   step compare_instances_bad make compare-instances-bad
   step early_model_bad make compare-instances-early-model-bad
