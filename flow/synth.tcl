@@ -25,6 +25,12 @@ close $handle
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
+# ABC maps each module against its own worst path in its own delay model. In the cross-accumulator that path is a
+# control net to some 300 loads, which ABC sees unbuffered at 3,288 ps, so the 650 ps target did not bind and the
+# fifteen lanes' accumulate adders were mapped for area into ripple chains of about thirty cells: those paths were
+# the worst at every stage of runs R26 and R28 (R28: -51.5 ps at SS after global routing, lane 13). Each lane is
+# mapped as a module of its own, whose worst path is its own; it is flattened with the units below.
+setattr -mod -set keep_hierarchy 1 {accum_lane*}
 flatten
 
 # generic synthesis without the stock adder map, spelled out so that every register of the RTL comes through
@@ -91,6 +97,11 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load"
 close $handle
 abc -script $abc_script -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# the lanes go back into their unit, which keeps its hierarchy for the report by unit below
+setattr -mod -unset keep_hierarchy {accum_lane*}
+flatten
 opt_clean -purge
 
 # ties and port buffers
