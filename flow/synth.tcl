@@ -28,9 +28,13 @@ foreach unit $units {
 # ABC maps each module against its own worst path in its own delay model. In the cross-accumulator that path is a
 # control net to some 300 loads, which ABC sees unbuffered at 3,288 ps, so the 650 ps target did not bind and the
 # fifteen lanes' accumulate adders were mapped for area into ripple chains of about thirty cells: those paths were
-# the worst at every stage of runs R26 and R28 (R28: -51.5 ps at SS after global routing, lane 13). Each lane is
-# mapped as a module of its own, whose worst path is its own; it is flattened with the units below.
-setattr -mod -set keep_hierarchy 1 {accum_lane*}
+# the worst at every stage of runs R26 and R28 (R28: -51.5 ps at SS after global routing, lane 13). With the lanes
+# mapped on their own, the solver's adder became the worst path after the clock tree (R30: -14.8 ps at SS; -140 ps on
+# the synthesized netlist with no wires), for the same reason. So each arithmetic unit whose result is registered
+# in its unit (the lanes and update units of the cross-accumulator, the solver's floating-point units) is mapped as
+# a module of its own, whose worst path is its own; each goes back into its unit right after ABC.
+set arithmetic_units {{accum_lane*} {accum_update*} {f24_add*} {f24_mul*} {f24_rcp*} {f24_to_int*} {f24_align*}}
+setattr -mod -set keep_hierarchy 1 {*}$arithmetic_units
 flatten
 
 # generic synthesis without the stock adder map, spelled out so that every register of the RTL comes through
@@ -99,8 +103,8 @@ close $handle
 abc -script $abc_script -constr $build_dir/abc.constr {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
-# the lanes go back into their unit, which keeps its hierarchy for the report by unit below
-setattr -mod -unset keep_hierarchy {accum_lane*}
+# the arithmetic units go back into their unit, which keeps its hierarchy for the report by unit below
+setattr -mod -unset keep_hierarchy {*}$arithmetic_units
 flatten
 opt_clean -purge
 
