@@ -108,9 +108,11 @@ setattr -mod -unset keep_hierarchy {*}$arithmetic_units
 flatten
 opt_clean -purge
 
-# ties and port buffers
+# ties and port buffers: a tie cell for each constant pin. One tie cell for the whole unit drove some 75 loads
+# across the die, the D pins of the kept registers whose input is constant among them, and left 44 slew violations
+# after routing that the ECO stage could not repair (run R28)
 setundef -zero
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 splitnets
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
