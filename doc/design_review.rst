@@ -1,7 +1,7 @@
 Erinome-PIMC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands. The power changes of release 1.1 (the SRAM clock gates, the smaller tree drivers and the leakage recovery to RVT) were reviewed in the same way by a reviewer who had no part in them, before the release run; its six cases are R3-1 to R3-6. The synthesis register report of release 1.2 (``make register-report``: the registers of the RTL that the stock Yosys passes would merge with an equal register or tie to a constant) gave R4-1 to R4-4; a register that serves nothing was removed in the RTL, and one that serves the function stays and is kept by the synthesis.
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. Each finding gives a failing case worked through the plan. The fixes are in the *Erinome-PIMC specification* and the *Erinome-PIMC interface*. A second reading of the plan against the requirements raised five more cases (R2-1 to R2-5), entered below with the outcome on the design as it stands. The power changes of release 1.1 (the SRAM clock gates, the smaller tree drivers and the leakage recovery to RVT) were reviewed in the same way by a reviewer who had no part in them, before the release run; its six cases are R3-1 to R3-6. The synthesis register report of release 1.2 (``make register-report``: the registers of the RTL that the stock Yosys passes would merge with an equal register or tie to a constant) gave R4-1 to R4-5; a register that serves nothing was removed in the RTL, and one that serves the function stays and is kept by the synthesis. R4-5 is open.
 
 The "covered by" column names the bench run (``+test=...``), the unit test (``tests/unit/...``), the check or the run record that shows the fix.
 
@@ -189,3 +189,8 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - none
      - Kept: the twiddle unit, the multiplier and the instruction format are each one design for all their uses, and removing the bits would need a variant per instance for seven flops. The synthesis keeps them (``-keepdc``).
      - the register report; the ``rtl`` check pairs each by name
+   * - R4-5
+     - The synthesized netlist holds 96 flip-flops whose D pin a tie cell drives, which the stock passes do not find but ABC's SAT sweeping does (``make register-report``, ``abc`` lines): carry-save carry bits 2, 3 and 5 of the lanes' and update units' multipliers, bit 3 of the two-product units', bits 2 to 5 and 7 of the solver's mantissa multiplier, sum bit 31 of the lanes' multipliers (constant 1), ``status[7:5]`` and ``status[31:29]`` of the status counters, one twiddle fold index bit, three twiddle quadrant flags and ``u_solver.ir_a[4]`` (these four also in R4-4), and the first stage of each reset synchronizer (D tied high by design).
+     - minor
+     - Open: the two reset synchronizer stages serve the function; the other 94 serve nothing, and removing them is an RTL change per multiplier shape and for the status word that release 1.2 does not make. The synthesis keeps them, so the ``rtl`` check pairs each, and ties each D pin with a tie cell of its own.
+     - the register report

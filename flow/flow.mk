@@ -43,12 +43,13 @@ $(FLOW_BUILD_DIR)/synth.v: $(FLOW_BUILD_DIR)/synth.hash
 	@RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl \
 	  || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 
-# what the stock optimisation would do to the RTL's registers, which the synthesis above keeps (a report)
-register-report:
+# what the stock optimisation would do to the RTL's registers, which the synthesis above keeps, and the registers
+# that the synthesis itself finds constant (a report)
+register-report: $(FLOW_BUILD_DIR)/synth.v
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(FLOW_LOGS)/register_report.log -c flow/register_report.tcl \
 	  || { tail -20 $(FLOW_LOGS)/register_report.log; exit 1; }
-	@$(PYTHON_EXE) scripts/register_report.py $(FLOW_REPORTS)
+	@$(PYTHON_EXE) scripts/register_report.py $(FLOW_REPORTS) $(FLOW_BUILD_DIR)/synth.v
 
 # floorplan, scan flops and power grid
 $(FLOW_BUILD_DIR)/floorplan.hash: $(FLOW_BUILD_DIR)/synth.v FORCE
