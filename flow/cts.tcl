@@ -226,6 +226,16 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_buffer_percent
 detailed_placement
 mirror_in_own_session
+
+# the repair's buffers, their legalization and the mirroring move sinks and pins after the tree was split: a leaf
+# that passes the slew bound after them is split again, into two buffers at the same level (R34: 44.7 ps as built,
+# 45.4 ps at the end of the stage, which then failed)
+estimate_parasitics -placement
+set split [split_slow_clock_nets $clock_slew_bound]
+puts "clock split after the repair: $split nets split"
+if {$split} {
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 
