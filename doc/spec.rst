@@ -498,6 +498,6 @@ The Python reference model in ``model/`` is bit-exact at the bin level. It write
 
 The kit's simulation model of the SRAM ORs each write into the old word. The testbench and the unit benches therefore use a copy of it in which a write replaces the word, and the sign-off's simulations use the project's own model, ``tb/models/fakeram_256x128.v``, which does the same. In both, a write cycle reads the old word, and a clock edge with ``ce_in`` low leaves the read data undefined. Because the wrapper gates the macro's clock with ``ce``, such an edge reaches the macro only while ``scan_en`` is high. In functional operation the read data hold the last word read until the next access, and no reader uses them after the cycle that follows its own access.
 
-**RTL freeze.** The RTL in ``rtl/`` is frozen as of the first full back-end run (R08). No report, review finding or failing test of that run called for an RTL change: the paths that were short after the clock tree closed by repair, and the bench, coverage (99.6% of lines, 99.5% of branches) and mutant checks pass on it. Later changes to the design are made as ECOs on the routed database, with the RTL left as it is, unless a report, review finding or failing test calls for an RTL change. Release 1.1 made one: the SRAM wrapper gates its macro's clock, because the sign-off power table of release 1.0 (run R14) charged each SRAM 2.98 mW at its clock pin while its chip enable was high in at most 8.1% of the workload's cycles. Release 1.2 made two: the synthesis register report (``make register-report``, design review R4-1 and R4-2) found that every Booth multiplier and two-product unit registered two carry bits that are 0 in every instance, and that the FFT engine registered the twiddle index of product 2 apart from product 1's, of which it is a one-bit shift; the carry bits are no longer registered and one step register serves both products. Neither changes an output; the bench runs unchanged. From the freeze on, CI runs the coverage check on every landing.
+**RTL freeze.** The RTL in ``rtl/`` is frozen as of the first full back-end run (R08). No report, review finding or failing test of that run called for an RTL change: the paths that were short after the clock tree closed by repair, and the bench, coverage (99.6% of lines, 99.5% of branches) and mutant checks pass on it. Later changes to the design are made as ECOs on the routed database, with the RTL left as it is, unless a report, review finding or failing test calls for an RTL change. Release 1.1 made one: the SRAM wrapper gates its macro's clock, because the sign-off power table of release 1.0 (run R14) charged each SRAM 2.98 mW at its clock pin while its chip enable was high in at most 8.1% of the workload's cycles. The work on release 1.2, which has no passing release run yet, made two: the synthesis register report (``make register-report``, design review R4-1 and R4-2) found that every Booth multiplier and two-product unit registered two carry bits that are 0 in every instance, and that the FFT engine registered the twiddle index of product 2 apart from product 1's, of which it is a one-bit shift; the carry bits are no longer registered and one step register serves both products. Neither changes an output; the bench runs unchanged. From the freeze on, CI runs the coverage check on every landing.
 
 **Synthesis keeps the RTL's registers.** ``flow/synth.tcl`` runs no FSM recoding, keeps registers with a constant input or equal to another (``-keepdc`` on ``opt``, ``opt_expr`` and ``wreduce``) and folds no register into a ROM's read port (``memory -nordff``), so every register of the RTL has a flip-flop of its own in the netlist (9,248 of the 9,471 under one of the names that the RTL gives its net, the other 223 under a name that synthesis gave the same net, such as a lane's ``addend`` for its multiplier's ``product``) and the sign-off's ``rtl`` check proves the final netlist against the RTL register by register. ``make register-report`` lists what the stock passes would have taken away, and the design review (R4-1 to R4-4) gives what was done with each.

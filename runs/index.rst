@@ -314,3 +314,47 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,574
      - 58.6% (ECO report)
      - ``r25_r27_rebuild.rst``
+   * - R28
+     - ``make signoff`` from a clean checkout of 1273988 (registers kept by name) with an empty build folder: failed in the ECO stage, setup -14.9 ps on a lane's accumulate path and 48 slew violations on constant registers tied to one cell (figures after detailed routing)
+     - -14.9
+     - -26.8
+     - -7.9
+     - 0
+     - 0 (router)
+     - 94,085
+     - 12,615
+     - 58.6%
+     - ``r28_r37_release.rst``
+   * - R30
+     - ``make signoff`` of 1f347d7 (lanes mapped on their own), stopped by hand after the clock tree: setup -14.8 ps on the solver's adder (R29, R31 to R33 and R35 were stopped by hand in the same way)
+     - -14.8
+     - -39.7
+     - +12.1
+     - 
+     - 
+     - 94,550
+     - 12,628
+     - 58.6%
+     - ``r28_r37_release.rst``
+   * - R34
+     - ``make signoff`` of d5ed018 (arithmetic units mapped on their own, a tie cell per constant pin): failed in the clock-tree stage, clock-pin slew 45.4 ps against the stage's 45 ps bound
+     - -0.9
+     - -0.9
+     - +10.1
+     - 
+     - 
+     - 95,374
+     - 12,681
+     - 58.8%
+     - ``r28_r37_release.rst``
+   * - R36
+     - ``make signoff`` of 9140b11 (leaf split again after the repair) with an empty build folder: failed in the ECO stage, setup -8.6 ps on the update unit's overflow path (figures after detailed routing; R37, beside it, equal through the first ECO round)
+     - -8.7
+     - -8.7
+     - -8.0
+     - 0
+     - 0 (router)
+     - 95,609
+     - 12,705
+     - 58.8%
+     - ``r28_r37_release.rst``

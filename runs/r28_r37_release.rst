@@ -5,9 +5,9 @@ Release 1.1.2 (ed43017, run R26) passed the sign-off's ``rtl`` check only with 2
 ``[[retimed]]``: the 1,146 compare points behind them rested on 64 random runs of 20,000 cycles, and 1,109 of those
 registers never changed in them. This record gives the synthesis probes that found which step took each group of
 registers away from its RTL name, the register report and the two RTL changes it called for, the ``rtl`` check on
-the new placed netlist, the power at placement, the release runs that stopped (R28 to R35) and what each showed, and
-the two builds of release 1.2 from empty build folders: R36, the release run, and R37, a second build beside it
-through the ECO stage.
+the new placed netlist, the power at placement, the release runs that stopped or failed (R28 to R37) and what each showed, and
+R36, the release run of 9140b11, with R37 beside it through the ECO stage. R36 did not pass, so release 1.2 has no
+passing release run.
 
 The sign-off command was version 1.6d throughout. Probes ran from the working tree with their own build folders
 under ``/var/cache/pimc``.
@@ -128,10 +128,14 @@ figures are far above the routed ones; the comparison is between the two placeme
      - 14.059
      - 13.976
 
+The probe column is the synthesis of 2c62b02 (registers kept, RTL changes). The same measure on the placement of
+1f347d7 (lanes mapped on their own) gave 14.299 mW of logic (registers 10.432, combinational 3.460, gates 0.407);
+the placement of the later syntheses was not measured this way, and no routed power figure exists for release 1.2.
+
 The kept registers cost no power that this measure can see: 58 more flip-flops, 0.13 mW less in the register group
 and 0.05 mW more in combinational cells; by unit, the FFT engine drew 7.23 mW against 7.47 and the
 cross-accumulator 2.82 against 2.67 (where within them was not traced). The 11.0 mW goal outside the SRAMs was not
-at risk, so no clock gating was added; the routed figures are R28's, below.
+at risk, so no clock gating was added.
 
 R28: the first release run, stopped in the ECO stage
 ----------------------------------------------------
@@ -217,3 +221,52 @@ above 45``. The tree as built had 44.7 ps after three rounds of splitting slow l
 buffers and the hold buffers), its legalization and the mirroring moved sinks and pins after that. The stage now
 splits again, after the mirroring, every leaf whose pin passes the bound (the split puts a second buffer at the
 same level beside the first, so no sink's depth changes). R35 was stopped by hand at 10:59.
+
+R36 and R37: the update unit's overflow path
+--------------------------------------------
+
+R36 was ``make signoff`` of 9140b11 from a clean clone with ``build/`` linked to an empty folder, an empty ``HOME``
+and ``SIGNOFF_ARGS=--record``, started at 10:59:08; R37, ``make eco`` of the same commit from another clean clone and
+empty folder, started at 10:59:10. The working tree ran the same clock-tree stage and global route from its own copy
+of the same placement ahead of them, which showed each stage's result early; the figures below are R36's.
+
+.. list-table:: R36 by stage, at SS (setup) and FF (hold)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - worst setup path
+   * - placement
+     - +1.5
+     - +9.0
+     - ``u_cross_accum.entry[11].u_lane.addend[0]_reg`` to ``sum[22]_reg``
+   * - clock tree
+     - +0.7
+     - +11.2
+     - ``entry[2].u_lane.addend[2]_reg`` to ``sum[23]_reg``, with a 90 ps hold buffer on it
+   * - global route
+     - -16.3
+     - +6.5
+     - ``update[0].u_update.product[11]_reg`` to ``last_overflow_reg``
+   * - detailed route
+     - -8.7
+     - -8.0
+     - ``update[0].u_update.product[10]_reg`` to ``last_overflow_reg``
+   * - ECO round 1
+     - -8.6
+     - +9.4
+     - the same; slew violations 32 before the round, 0 after
+
+The clock-tree stage split one leaf again after the repair (clock-pin slew 43.5 ps; insertion 301.9 ps and skew
+57.5 ps at SS). The ECO round's setup repair (Vt swap, sizing, buffering) found three endpoints, resized one cell and
+left the path at -8.6 ps. The path runs from the update unit's product register through the rounding term's AND
+tree and a ripple chain of ``MAJx2`` cells to the overflow flag: the update unit's own ABC run has a worst path of
+780 ps in ABC's model, over the 650 ps target, so the target does not bind in it either (the solver's adder unit's
+run: 1,120 ps). Mapping every ``prefix_add`` instance in an ABC run of its own was tried on the synthesized netlist
+with no wires and made the worst paths far worse (-147 ps into the lanes' sums, -333 ps into the solver's register
+halves), since each run takes its adder's inputs as arriving at time 0 and its outputs as due at the target.
+
+R36 and R37 repeated each other: synthesis, floorplan, global placement, placement, clock tree, detailed route and
+the first ECO round's state file are equal (the global route database, the parasitics' date lines and the route
+logs differ). R37 was stopped by hand in the ECO stage's second round at 12:47.

@@ -6,7 +6,7 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 The picture shows the routed design of run R26 (the layout of release 1.1.2, built from an empty build folder) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
 
-**Status: release 1.1.2 is commit ed43017, signed off by its release run R26: SIGNOFF PASS** with 28 checks passed and the rest not applicable, both power goals met (32.9 mW against 40.0, 10.0 mW outside the SRAMs against 11.0) and all 21 own-check steps passing; `signoff/pending` and `tb/pending` are empty. R26 was `make signoff` from a clean clone with `build/` linked to an empty folder and an empty `HOME`: every stage, from synthesis to the views, was built in the run, which took 154 minutes with the sign-off. R27, a second build of the same commit from another empty folder beside it, repeated every stage through the ECO stage: to the byte through the clock tree, and in its logs, DEF, guides and parasitics after it (run record R25 to R27). Release 1.1.2 closes the rebuild job: release 1.1.1 (ff6ca5d, run R24) had the same function and power but had been signed off on stored stages, since the same flow built from nothing stopped in the ECO stage on DRT-1231 (R19, R23). Release 1.0 (aa6a23b, run R14) still rebuilds from its own checkout.
+**Status: release 1.1.2 is commit ed43017, signed off by its release run R26: SIGNOFF PASS**, and it stays the current release. Work on release 1.2 (the final netlist proved against the RTL register by register, with no `[[retimed]]` list) has landed up to its release run, which has not passed: synthesis now keeps every RTL register, the sign-off's `rtl` check on the placed netlist proves every output, register and SRAM input with no point left to random runs (99 s, run record R28 to R37), and the last release run of it, R36 (9140b11), stopped in the ECO stage with setup at -8.6 ps on one path at SS (`u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg`) that the ECO's repair could not move. See Release 1.2 (not signed off) below. Release 1.1.2 was signed off with 28 checks passed and the rest not applicable, both power goals met (32.9 mW against 40.0, 10.0 mW outside the SRAMs against 11.0) and all 21 own-check steps passing; `signoff/pending` and `tb/pending` are empty. R26 was `make signoff` from a clean clone with `build/` linked to an empty folder and an empty `HOME`: every stage, from synthesis to the views, was built in the run, which took 154 minutes with the sign-off. R27, a second build of the same commit from another empty folder beside it, repeated every stage through the ECO stage: to the byte through the clock tree, and in its logs, DEF, guides and parasitics after it (run record R25 to R27). Release 1.1.2 closes the rebuild job: release 1.1.1 (ff6ca5d, run R24) had the same function and power but had been signed off on stored stages, since the same flow built from nothing stopped in the ECO stage on DRT-1231 (R19, R23). Release 1.0 (aa6a23b, run R14) still rebuilds from its own checkout.
 
 ## Targets and measured results
 
@@ -29,12 +29,24 @@ Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertain
 | FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R26 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R26, ed43017 |
 | mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R26, ed43017 |
-| final netlist against the RTL (`rtl`) | every register and output proved or settled | passed: 98 of 98 outputs, 8,254 of 9,382 registers and 1,372 of 1,390 SRAM inputs proved, the rest (1,146 points behind the 232 `[[retimed]]` registers) settled by 64 random runs of 20,000 cycles with no difference; `make rtl-delta` passes beside it | R26, ed43017 |
+| final netlist against the RTL (`rtl`) | every register and output proved or settled | passed: 98 of 98 outputs, 8,254 of 9,382 registers and 1,372 of 1,390 SRAM inputs proved, the rest (1,146 points behind the 232 `[[retimed]]` registers) settled by 64 random runs of 20,000 cycles with no difference; `make rtl-delta` passes beside it (release 1.2's synthesis, not signed off: every point proved on its placed netlist with no list, run record R28 to R37) | R26, ed43017 |
 | cells | about 52,000 first planned, corrected to the measured count | 85,291 after placement, 93,846 routed (without fill) | R26, ed43017 |
 | utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.5% routed | R26, ed43017 |
 | die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
 | SLVT share (`make slvt-share`) | at most 32% | 4.8% (RVT 48.6%) | R26, ed43017 |
 | DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R26, ed43017 |
+
+## Release 1.2 (not signed off)
+
+Release 1.2 is to prove the final netlist against the RTL register by register on its own, with no `[[retimed]]` list, at release 1.1.2's function, clock, ports, outline, limits, bench and power goals. What has landed, each with the report that called for it (run record R28 to R37):
+
+- Synthesis keeps every RTL register (`flow/synth.tcl`): no FSM recoding, `-keepdc` on `opt`, `opt_expr` and `wreduce` (no flip-flop merged with an equal one or tied off for a constant input), and `memory -nordff` (no register folded into a ROM's read port). Called for by R26's `rtl` notes: 1,146 compare points behind 232 listed registers rested on random runs, and 1,109 of those registers never changed in them. At synthesis this cost 58 flip-flops and 0.3% of the cell area; 9,257 of the 9,471 flip-flops carry a name that the RTL gives their net, the other 214 a name that synthesis gave it.
+- `make register-report` lists what the stock passes would take away and the flip-flops that the synthesis finds constant. Two RTL changes follow from it (design review R4-1 and R4-2): the Booth units no longer register the compressor tree's two lowest carry bits, 0 in all 32 instances, and one step register serves the twiddle indices of FFT products 1 and 2. Neither changes an output; the bench (12 of 12), the unit benches, `make formal` and the sign-off's bench, coverage and mutant checks pass unchanged. Copies that serve the function and constants of one instance are kept (R4-3, R4-4); 94 more constant registers, found by ABC and not by the stock passes, are kept and their removal is open (R4-5).
+- `signoff/pimc.toml` has no `[[retimed]]` entry. On the placement stage's netlist of the synthesis that R34 and R36 use, `signoff run --only rtl` (a probe configuration that is not committed) passed in 99 s: 98 of 98 outputs, 9,481 of 9,481 registers' next states, 9,471 of 9,471 clocks and resets and 1,390 of 1,390 SRAM inputs proved, no compare point resting on random runs, `points.txt` empty. Release 1.1.2's check (R26) took 1,539 s, proved 28,100 of 29,246 points and left 1,146 to random runs.
+- `make rtl-delta`, which chained the proof to release 1.0's netlist through a digest, is removed with its CI and sign-off steps and its bad inputs, since the `rtl` check proves the netlist on its own; the own checks are 19 steps.
+- Synthesis maps the cross-accumulator's lanes and update units and the solver's floating-point units in ABC runs of their own, and gives each constant pin a tie cell of its own; the clock-tree stage splits a leaf again when the repair leaves a clock pin over its slew bound. Called for by R28 (the lanes' setup at -14.9 ps, which the ECO stage could not move, and 48 slew violations on kept constant registers tied to one cell), R30 (the solver's adder at -14.8 ps after the clock tree) and R34 (45.4 ps against the stage's 45 ps bound).
+
+Release runs, each from a clean clone with `build/` linked to an empty folder and an empty `HOME`, no stage copied in: R28 (1273988) failed in the ECO stage on setup and slew; R30 and R31, R32 and R33 were stopped by hand when the candidate changed; R34 (d5ed018) failed in the clock-tree stage on the slew bound; R36 (9140b11, `make signoff` with `SIGNOFF_ARGS=--record`) failed in the ECO stage with setup at -8.6 ps at SS on `u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg`, which its repair (Vt swap, sizing, buffering) could not move; hold, slew and capacitance were met after its first round. R37 (`make eco` beside it) repeated it through the first ECO round and was stopped. That path's logic is still a ripple chain: the update unit's own ABC run has a worst path of 780 ps in ABC's model, over the 650 ps target, so the target again does not bind and the adder on this path is mapped for area (which path sets that run was not read; the solver's adder unit's run is at 1,120 ps). Mapping every prefix adder in a run of its own was tried at synthesis and made paths far worse (-333 ps on the netlist with no wires), since each run takes its adder's inputs as arriving at time 0. So release 1.2 has no release run that passed, and no release 1.2 commit is named.
 
 ## Release 1.1.2
 
@@ -73,8 +85,11 @@ Release 1.1 (2e50d68) lowered the power of one copy from 63.2 to 32.9 mW at the 
 
 ## Open items
 
-Still open after release 1.1.2, with the reason:
+Still open, with the reason:
 
+- Release 1.2 has no release run that passed (R36: setup -8.6 ps at SS on `u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg` after the ECO stage). The cause found so far: in an ABC run whose own worst path is over the 650 ps target (the update unit's 780 ps, the solver's adder unit's 1,120 ps, the cross-accumulator's 3,288 ps before the units were split off), the target does not bind and the other paths are mapped for area, so prefix adders become ripple chains. Taking the lanes, update units and floating-point units into runs of their own moved the worst paths but did not end them; mapping each prefix adder alone made them far worse. Holding every path of a run to the target is the next step.
+- The synthesis keeps 94 registers whose input ABC finds constant and that serve nothing (design review R4-5); removing them is an RTL change per multiplier shape and for six status bits, not made.
+- 214 flip-flops carry a name that synthesis gave their net rather than one the RTL gives it (162 of them a lane's `addend` for its multiplier's `product`); the `rtl` check pairs them without help.
 - From the global route on, the databases of two builds from empty folders differ in 8 to 20 bytes, while their logs, DEF files, guides and extracted parasitics are equal (R26 against R27). The first difference is an object index one apart, which fits the access points that the four-thread pin access of the global-route stage writes in its own order; that is not confirmed. Every figure and the layout repeat.
 - Within an ECO round the resizer reported the FF hold path into `u_bin_path.g_stage[7].tag[8]_reg/SI` repaired without a buffer on it (R25); a new session on the same files repaired it. Why was not found; the scan-in hold buffers stand in for it, and other hold paths still rest on the resizer's own count, checked by the next round's session.
 - For R23's failing pin the region boundary that the router stopped at was not established (R19's wire end lies on a global-routing cell boundary that is a region edge if the first pass's regions are seven cells wide from the origin, which was not read from the run). The rule that routes again every net whose wire touches a pin in more than one global-routing cell covers both, and costs about 2,000 nets of routing a round.
@@ -89,13 +104,13 @@ Release 1.0 is commit aa6a23b, signed off by its release run R14 (`make signoff`
 
 ## Closed and open
 
-Closed: the specification, interface and design review, including the review of the release 1.1 changes; the reference model and its cases; the RTL with its one release 1.1 change; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with gated SRAM clocks and slew-bounded leaves, routing on M2 to M7, the ECO stage with leakage recovery, fill, GDS and the hand-off views with early and late timing models; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, the back-end bad cases, the power report, and the netlist delta against release 1.0 beside the sign-off's `rtl` check).
+Closed: the specification, interface and design review, including the review of the release 1.1 changes; the reference model and its cases; the RTL with its one release 1.1 change; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with gated SRAM clocks and slew-bounded leaves, routing on M2 to M7, the ECO stage with leakage recovery, fill, GDS and the hand-off views with early and late timing models; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, the back-end bad cases, the power report; release 1.1.2's commit also has the netlist delta against release 1.0 beside the sign-off's `rtl` check, which later commits replace by the `rtl` check's own proof).
 
 Open: the open items above.
 
 ## Known weaknesses
 
-- The sign-off's `rtl` check proves 28,100 of 29,246 compare points; the 1,146 behind the 232 registers listed as `[[retimed]]` rest on 64 random runs of 20,000 cycles, and 1,109 registers behind the list never changed in those cycles, so for them the check shows nothing (run R26's notes; R24's were 1,147 and 1,109). The same registers were paired by release 1.0's check without a list; the check stops pairing them once an SRAM clock passes a clock gate (run record R18). `make rtl-delta`, beside it, compares two synthesized netlists and takes the proof against the RTL from release 1.0's sign-off through a digest; it reads the SRAM gates' function from their cell and pins. Keeping the registers' names through synthesis, the command's other remedy, was not tried, since it changes every stage. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run in full.
+- The sign-off's `rtl` check proves 28,100 of 29,246 compare points; the 1,146 behind the 232 registers listed as `[[retimed]]` rest on 64 random runs of 20,000 cycles, and 1,109 registers behind the list never changed in those cycles, so for them the check shows nothing (run R26's notes; R24's were 1,147 and 1,109). The same registers were paired by release 1.0's check without a list; the check stops pairing them once an SRAM clock passes a clock gate (run record R18). `make rtl-delta`, beside it, compares two synthesized netlists and takes the proof against the RTL from release 1.0's sign-off through a digest; it reads the SRAM gates' function from their cell and pins. Keeping the registers' names through synthesis, the command's other remedy, is done after release 1.1.2 (Release 1.2, not signed off): on the placed netlist of that synthesis the check proves every point with no list, but no release run of it has passed yet. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run in full.
 
 - The `scan_en` tree is built at placement and repaired after global routing and, where its routed slew is over 288 ps, in the ECO rounds; nothing times it, since both modes hold it by case analysis.
 - Margins at release 1.1.2 (R26): setup +16.9 ps at SS, hold +10.2 ps at FF, clock insertion 13.6 ps under its 350 ps budget at SS. A rebuild whose placement differs can still miss the insertion budget.
@@ -117,14 +132,14 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: model self-tests, unit benches, the four-state run, the bench, the mutant proofs, the LEF check on its own small abstract, `signoff` on the function checks, the flow through global placement, the floorplan checks, `signoff --early` and `make rtl-delta` with its bad inputs |
+| `make test` | the test command that CI runs: model self-tests, unit benches, the four-state run, the bench, the mutant proofs, the LEF check on its own small abstract, `signoff` on the function checks, the flow through global placement, the floorplan checks, and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the twelve bench runs |
 | `make place` | synthesis, floorplan, power grid, scan, global placement, stitching and repaired placement |
 | `make gds views` | clock tree, routing, the ECO stages, final database, GDS and the hand-off views |
 | `make signoff` | every level from the committed files to GDS and the views, the full sign-off run and the project's own checks, each also on its bad input (about four hours) |
 | `make formal` | the sequential equivalence proofs of the two surviving mutants that change no output |
-| `make rtl-delta` | holds the synthesized netlist to release 1.0's, with one clock gate on each SRAM clock pin as the only difference; runs beside the sign-off's `rtl` check (`make rtl-delta-bad` for its bad inputs) |
+| `make register-report` | the RTL registers that the stock Yosys passes would merge, tie off, recode or fold into a ROM, and the flip-flops whose input the synthesis finds constant (the synthesis keeps all of them) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-lef` | holds the LEF abstract to the ports, pin edges and layers, bus alignment, straps and obstructions (`make check-lef-bad` for its bad inputs) |
 | `make compare-instances` | times two abutted copies on the Liberty views and flat, at SS, TT and FF |
