@@ -267,6 +267,13 @@ run: 1,120 ps). Mapping every ``prefix_add`` instance in an ABC run of its own w
 with no wires and made the worst paths far worse (-147 ps into the lanes' sums, -333 ps into the solver's register
 halves), since each run takes its adder's inputs as arriving at time 0 and its outputs as due at the target.
 
+Rounds 2 and 3 and the final step left the path where it was, and R36 failed after 133.6 minutes, at 13:12:45:
+``the ECO stage ends with setup_wns_slow_ps at -8.6``, the only error; after its leakage recovery (46,898 cells in RVT) hold was +9.9 ps at FF in both modes, with no slew or capacitance violation. It built no final database, so no sign-off check ran.
+
+A repair with every move of the resizer (buffer removal, pin swaps, cloning and load splitting as well, and the
+last gasp), run in a session of its own on R36's first-round database and parasitics, found the one endpoint at
+-8.6 ps and had not finished it after 35 minutes; it was stopped.
+
 R36 and R37 repeated each other: synthesis, floorplan, global placement, placement, clock tree, detailed route and
 the first ECO round's state file are equal (the global route database, the parasitics' date lines and the route
 logs differ). R37 was stopped by hand in the ECO stage's second round at 12:47.
