@@ -326,7 +326,7 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 58.6%
      - ``r28_r37_release.rst``
    * - R30
-     - ``make signoff`` of 1f347d7 (lanes mapped on their own), stopped by hand after the clock tree: setup -14.8 ps on the solver's adder (R29, R31 to R33 and R35 were stopped by hand in the same way)
+     - ``make signoff`` of 1f347d7 (lanes mapped on their own), stopped after the clock tree: setup -14.8 ps on the solver's adder (R29, R31 to R33 and R35 were stopped in the same way)
      - -14.8
      - -39.7
      - +12.1

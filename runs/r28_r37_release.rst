@@ -175,7 +175,7 @@ paths closed in R26 and were left as they are.
 
 R28 ran on. Its ECO stage ran three rounds and the final step and failed after 133 minutes of the run:
 ``the ECO stage ends with setup_wns_slow_ps at -14.9`` and ``the ECO stage ends with 48 max_slew_violations``
-(the leakage recovery's own check failed with them). R29 was stopped by hand in detailed routing at 09:21, since the
+(the leakage recovery's own check failed with them). R29 was stopped in detailed routing at 09:21, since the
 release candidate was to change.
 
 R30: the solver's adder
@@ -220,7 +220,7 @@ accumulate path, then the bin path and the solver's register file, all within 3 
 above 45``. The tree as built had 44.7 ps after three rounds of splitting slow leaves; the timing repair (218
 buffers and the hold buffers), its legalization and the mirroring moved sinks and pins after that. The stage now
 splits again, after the mirroring, every leaf whose pin passes the bound (the split puts a second buffer at the
-same level beside the first, so no sink's depth changes). R35 was stopped by hand at 10:59.
+same level beside the first, so no sink's depth changes). R35 was stopped at 10:59.
 
 R36 and R37: the update unit's overflow path
 --------------------------------------------
@@ -276,4 +276,4 @@ last gasp), run in a session of its own on R36's first-round database and parasi
 
 R36 and R37 repeated each other: synthesis, floorplan, global placement, placement, clock tree, detailed route and
 the first ECO round's state file are equal (the global route database, the parasitics' date lines and the route
-logs differ). R37 was stopped by hand in the ECO stage's second round at 12:47.
+logs differ). R37 was stopped in the ECO stage's second round at 12:47.

@@ -46,7 +46,7 @@ Release 1.2 is to prove the final netlist against the RTL register by register o
 - `make rtl-delta`, which chained the proof to release 1.0's netlist through a digest, is removed with its CI and sign-off steps and its bad inputs, since the `rtl` check proves the netlist on its own; the own checks are 19 steps.
 - Synthesis maps the cross-accumulator's lanes and update units and the solver's floating-point units in ABC runs of their own, and gives each constant pin a tie cell of its own; the clock-tree stage splits a leaf again when the repair leaves a clock pin over its slew bound. Called for by R28 (the lanes' setup at -14.9 ps, which the ECO stage could not move, and 48 slew violations on kept constant registers tied to one cell), R30 (the solver's adder at -14.8 ps after the clock tree) and R34 (45.4 ps against the stage's 45 ps bound).
 
-Release runs, each from a clean clone with `build/` linked to an empty folder and an empty `HOME`, no stage copied in: R28 (1273988) failed in the ECO stage on setup and slew; R30 and R31, R32 and R33 were stopped by hand when the candidate changed; R34 (d5ed018) failed in the clock-tree stage on the slew bound; R36 (9140b11, `make signoff` with `SIGNOFF_ARGS=--record`) failed in the ECO stage with setup at -8.6 ps at SS on `u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg`, which its repair (Vt swap, sizing, buffering) could not move; it was the stage's only error (hold +9.9 ps at FF in both modes, no slew or capacitance violation after the leakage recovery), and no sign-off check ran. R37 (`make eco` beside it) repeated it through the first ECO round and was stopped. That path's logic is still a ripple chain: the update unit's own ABC run has a worst path of 780 ps in ABC's model, over the 650 ps target, so the target again does not bind and the adder on this path is mapped for area (which path sets that run was not read; the solver's adder unit's run is at 1,120 ps). Mapping every prefix adder in a run of its own was tried at synthesis and made paths far worse (-333 ps on the netlist with no wires), since each run takes its adder's inputs as arriving at time 0. So release 1.2 has no release run that passed, and no release 1.2 commit is named.
+Release runs, each from a clean clone with `build/` linked to an empty folder and an empty `HOME`, no stage copied in: R28 (1273988) failed in the ECO stage on setup and slew; R30 and R31, R32 and R33 were stopped when the candidate changed; R34 (d5ed018) failed in the clock-tree stage on the slew bound; R36 (9140b11, `make signoff` with `SIGNOFF_ARGS=--record`) failed in the ECO stage with setup at -8.6 ps at SS on `u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg`, which its repair (Vt swap, sizing, buffering) could not move; it was the stage's only error (hold +9.9 ps at FF in both modes, no slew or capacitance violation after the leakage recovery), and no sign-off check ran. R37 (`make eco` beside it) repeated it through the first ECO round and was stopped. That path's logic is still a ripple chain: the update unit's own ABC run has a worst path of 780 ps in ABC's model, over the 650 ps target, so the target again does not bind and the adder on this path is mapped for area (which path sets that run was not read; the solver's adder unit's run is at 1,120 ps). Mapping every prefix adder in a run of its own was tried at synthesis and made paths far worse (-333 ps on the netlist with no wires), since each run takes its adder's inputs as arriving at time 0. So release 1.2 has no release run that passed, and no release 1.2 commit is named.
 
 ## Release 1.1.2
 
