@@ -25,15 +25,10 @@ close $handle
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
-# ABC maps each module against its own worst path in its own delay model. In the cross-accumulator that path is a
-# control net to some 300 loads, which ABC sees unbuffered at 3,288 ps, so the 650 ps target did not bind and the
-# fifteen lanes' accumulate adders were mapped for area into ripple chains of about thirty cells: those paths were
-# the worst at every stage of runs R26 and R28 (R28: -51.5 ps at SS after global routing, lane 13). With the lanes
-# mapped on their own, the solver's adder became the worst path after the clock tree (R30: -14.8 ps at SS; -140 ps on
-# the synthesized netlist with no wires), for the same reason. So each arithmetic unit whose result is registered
-# in its unit (the lanes and update units of the cross-accumulator, the solver's floating-point units) is mapped as
-# a module of its own, whose worst path is its own; each goes back into its unit right after ABC.
-set arithmetic_units {{accum_lane*} {accum_update*} {f24_add*} {f24_mul*} {f24_rcp*} {f24_to_int*} {f24_align*}}
+# the solver's floating-point units are mapped in ABC runs of their own and go back into the solver right after
+# ABC: on the netlist with no wires the solver's worst path is then +58.9 ps at SS against +43.6 ps when the solver
+# is mapped in one run (run record R38)
+set arithmetic_units {{f24_add*} {f24_mul*} {f24_rcp*} {f24_to_int*} {f24_align*}}
 setattr -mod -set keep_hierarchy 1 {*}$arithmetic_units
 flatten
 
@@ -88,10 +83,12 @@ foreach lib $synth_libs {
   lappend liberty_args -liberty $lib
 }
 
-# the default script recovers area until the prefix adders ripple again, so map for delay and size to the target
+# map for delay and size to the target. No dc2: its rewriting, which does not keep levels, turned the prefix adders
+# into ripple chains (the update unit's AIG went from 23 to 79 levels, 780 ps in ABC's own timing against 540 ps
+# without it), so the target stopped binding in every unit with an adder (run record R38)
 set abc_script $build_dir/abc.script
 set handle [open $abc_script w]
-foreach line [list strash "&get -n" "&fraig -x" "&put" scorr dc2 strash "dch -f" "map -D $synth_delay_target" topo \
+foreach line [list strash "&get -n" "&fraig -x" "&put" scorr strash "dch -f" "map -D $synth_delay_target" topo \
                 "stime -c" "buffer -c" "upsize -c -D $synth_delay_target" "dnsize -c -D $synth_delay_target"] {
   puts $handle $line
 }
