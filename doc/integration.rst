@@ -72,7 +72,7 @@ Both resets are asynchronous at the pins, synchronized inside the block and dist
    * - reset
      - ports
    * - ``rst_n``
-     - ``ul_out`` carries invalid words while it is low, and incoming bins and basis samples are dropped; afterwards the copy is in bypass until the register file's bundle arrives and a new symbol tag applies it. The AHB port and the register values are not affected.
+     - from the second ``clk`` edge after it falls until it ends, ``ul_out`` carries invalid words, and incoming bins and basis samples are dropped. Afterwards the copy is in bypass until the register file's bundle arrives and a new symbol tag applies it. The AHB port and the register values are not affected.
    * - ``hresetn``
      - the AHB port accepts no transfer while it is low and returns to its reset values; the bus and basis ports keep running with the configuration in use, and the reset values are applied at the next symbol tag after the reset ends.
 

@@ -32,7 +32,7 @@ Ports
      - in
      - south
      - 
-     - fabric clock, 245.76 MHz (4.069 ns), asynchronous to ``clk``
+     - fabric clock, asynchronous to ``clk`` at any phase, with a period from 4.069 ns (245.76 MHz) to 9 ns. It may stop while ``clk`` runs, and STATUS then shows the current word within 40 ``hclk`` cycles after it restarts.
    * - ``hresetn``
      - 1
      - in
@@ -167,7 +167,7 @@ Every transfer completes with no wait state (``ahb_hreadyout`` is always high) a
      - function
    * - 3:0
      - FFT_SYMBOL
-     - symbol tag of the valid spectra
+     - symbol tag of the last completed transform (0 after ``rst_n``), kept while SPECTRA_VALID is 0
    * - 4
      - SPECTRA_VALID
      - the spectra of FFT_SYMBOL are valid
@@ -193,7 +193,7 @@ Every transfer completes with no wait state (``ahb_hreadyout`` is always high) a
      - 
      - zero
 
-The five counts saturate at 15. Writing STATUS with any bit of a count field set clears that field by the value that a read of STATUS returns at the time of the write: the amount travels with the configuration bundle and is subtracted from the compute domain's count, which does not go below zero. Errors counted after the read are therefore kept. A read shows the result within about 40 ``hclk`` cycles.
+The five counts saturate at 15. Writing STATUS with any bit of a count field set clears that field by the value that a read of STATUS returns at the time of the write: the amount travels with the configuration bundle and is subtracted from the compute domain's count, which does not go below zero. Errors counted after the read are therefore kept. A read shows the result within 40 ``hclk`` cycles.
 
 Timing contract
 ---------------
@@ -205,7 +205,7 @@ The output is bit-exact against the reference model when the following hold. Out
 3. The own bins of symbol s arrive between 20,000 and 75,000 cycles after its last basis sample.
 4. The last own bin of symbol s arrives before the last basis sample of symbol s+1, since the next transform invalidates the spectra.
 5. The first own bin of symbol s+1 arrives at least 21,000 cycles after the last own bin of symbol s, so that all 52 solves have ended.
-6. Own bins are at least two cycles apart, and the bins of one RB are consecutive among the own bins of a symbol.
+6. Own bins are at least two cycles apart, and the bins of one RB are consecutive among the own bins of a symbol. Every valid bin between the first and the last own bin of symbol s carries symbol s.
 7. Configuration writes that must apply to symbol s+1 are made at least 200 ``hclk`` cycles before its first bin.
 
 In service, symbols end 78,912 cycles apart and bins arrive between 20,000 and 75,000 cycles after their symbol's last sample, which meets every item.
@@ -229,9 +229,9 @@ Concurrent requests
    * - STATUS clear against new errors
      - errors counted after the read that the clear refers to are kept.
    * - two STATUS clears of one field before STATUS shows the first
-     - the second subtracts the same amount again and can clear errors counted in between (the count does not go below zero).
+     - once the first has left in a bundle, the second subtracts the amount again and can clear errors counted in between (the count does not go below zero). While both wait for one transfer, the second replaces the first.
    * - CLEAR or ANTENNA change
-     - takes effect at the first bin of a new symbol tag; aborts solve and write-back in flight, empties the solve list, invalidates held weights and partial sums, runs the 247-cycle clear; own bins pass unchanged meanwhile; accumulation resumes at the next new symbol tag after the clear ends, with no error counted for the bins skipped.
+     - takes effect at the first bin of a new symbol tag; aborts solve and write-back in flight, empties the solve list, invalidates held weights and partial sums, runs the 247-cycle clear; own bins pass unchanged meanwhile; accumulation resumes at a new symbol tag sampled 249 or more cycles after the bin that started the clear, with no error counted for the bins skipped.
    * - late bins (after the next transform has started)
      - passed unchanged, counted in STALE.
    * - basis overrun
@@ -256,7 +256,7 @@ Let edge k be the first rising edge of a port's clock at which its reset input i
      - first accepted
    * - ``ul_in``
      - ``rst_n``
-     - a bin sampled at ``clk`` edge k+2; bins sampled at k+1 or earlier are dropped and ``ul_out`` carries invalid words for them
+     - a bin sampled at ``clk`` edge k+2. From the second ``clk`` edge after ``rst_n`` falls until the word sampled at k+2 leaves, ``ul_out`` carries invalid words.
    * - ``bas_*``
      - ``rst_n``
      - a sample at ``clk`` edge k+2
