@@ -35,6 +35,9 @@ if [ "$mode" = normal ]; then
     python3 "$here/gen_vectors.py" --branches $branches --out "$out/vectors_$branches.hex" > /dev/null
     cmp -s "$out/vectors_$branches.hex" "$here/vectors_$branches.hex" \
       || { echo "UNIT FAIL: tests/unit/solver/vectors_$branches.hex differs from its generator"; exit 1; }
+    python3 "$here/gen_rewrite.py" --branches $branches --out "$out/rewrite_$branches.hex" > /dev/null
+    cmp -s "$out/rewrite_$branches.hex" "$here/rewrite_$branches.hex" \
+      || { echo "UNIT FAIL: tests/unit/solver/rewrite_$branches.hex differs from its generator"; exit 1; }
   done
   python3 "$here/gen_ops.py" --out "$out/ops.hex" > /dev/null
   cmp -s "$out/ops.hex" "$here/ops.hex" || { echo "UNIT FAIL: tests/unit/solver/ops.hex differs from its generator"; exit 1; }
@@ -112,6 +115,19 @@ for branches in 3 2; do
   else
     echo "verilator, $branches branches: failed, see $log"
     status=1
+  fi
+
+  # a second write-back of the RB during the solve's record reads
+  if [ "$mode" = normal ]; then
+    log=$out/$mode/rewrite_$branches.log
+    timeout 300 "$obj/tb_solver" +rewrite="$here/rewrite_$branches.hex" +verilator+seed+$branches \
+      +verilator+rand+reset+2 > "$log" 2>&1 || true
+    if [ "$(grep -E '^UNIT (PASS|FAIL)$' "$log" | tail -n 1)" = "UNIT PASS" ] && ! grep -q '^ERROR' "$log"; then
+      echo "verilator, $branches branches, write-back during the record reads: $(grep 'cases, ' "$log")"
+    else
+      echo "verilator, $branches branches, write-back during the record reads: failed, see $log"
+      status=1
+    fi
   fi
 done
 
