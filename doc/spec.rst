@@ -288,6 +288,8 @@ Solver
 
 The solver keeps a 52-bit solve list and takes the lowest RB in it when idle. It reads the RB's record and solves (G + lambda I) w = c, where lambda = LOADING from the active configuration when the solve starts.
 
+If the write-back adds the RB to the list again while the solver is reading its record, the solve is abandoned with no weights written and nothing counted, and the RB is later solved again from its new record.
+
 **Block normalization.** Let M be the largest of the raw diagonal accumulators A0, A1, A2 (never negative). The Gram exponent is eG = 22 - floor(log2 M), or 0 when M is 0. Each Gram entry becomes v 2^eG, and each diagonal entry v 2^eG + LOADING, computed exactly and then rounded to float24. Let Mc be the largest magnitude of the six correlation accumulators. The correlation exponent is eC = 22 - floor(log2 Mc), or 0 when Mc is 0, and each correlation entry becomes v 2^eC rounded to float24. The loaded diagonal is therefore relative to a largest diagonal between 2^22 and 2^23.
 
 **float24.** A value is (s, m, e) with value (-1)^s m 2^e, where m is 0 (then s = 0 and e = 0) or 2^22 <= m < 2^23, and e is a 12-bit signed integer. Rounding an exact value x gives zero for zero, and otherwise the sign of x and the e for which |x| / 2^e lies in [2^22, 2^23), with m = RNE(|x| / 2^e). If that gives m = 2^23, then m = 2^22 and e increments. Each operation is exact before its one rounding:

@@ -60,9 +60,10 @@ module solver #(
   reg  [3:0]   read_count;
   reg          second;
 
+  reg          relisted;
   wire         gclk;
   wire         pivot_fail;
-  wire         abort = clear | pivot_fail;
+  wire         abort = clear | pivot_fail | relisted;
   wire         flush = rst | abort;
 
   clock_gate u_gate (
@@ -137,6 +138,10 @@ module solver #(
   wire         reads_done;
   wire [3:0]   next_acc = accumulator(read_count + 4'd1);
 
+  // a write-back that lands between two record reads lists the RB before the
+  // last read, so that solve is dropped uncounted and runs again from the list
+  wire relist = (state == S_READ) & solve_req & (solve_rb == rb);
+
   // control
   always @(posedge clk)
     if (rst | abort) begin
@@ -144,8 +149,10 @@ module solver #(
       busy_reg  <= 1'b0;
       req_reg   <= 1'b0;
       we_reg    <= 1'b0;
-      pivot_inc <= pivot_fail & ~clear & ~rst;
+      relisted  <= 1'b0;
+      pivot_inc <= pivot_fail & ~clear & ~relisted & ~rst;
     end else begin
+      relisted  <= relist;
       pivot_inc <= 1'b0;
       case (state)
         S_IDLE:
