@@ -32,6 +32,7 @@ clock-report-bad:
 	  > $(CHECKS_DIR)/clock_report/bad_SS.log 2>&1; status=$$?; \
 	  grep "^PASS\|^FAIL\|^clk \|^hclk \|^Error" $(CHECKS_DIR)/clock_report/bad_SS.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAIL clk_skew" $(CHECKS_DIR)/clock_report/bad_SS.log \
+	    || ! grep -q "^FAIL clk_insertion" $(CHECKS_DIR)/clock_report/bad_SS.log \
 	    || ! grep -q "^FAIL clock_pin_slew" $(CHECKS_DIR)/clock_report/bad_SS.log; then \
 	    echo "clock-report-bad: the detour was not caught"; exit 1; fi; \
 	  echo "clock-report-bad: the check fails as expected"

@@ -63,6 +63,7 @@ proc arrival_ps {pin side} {
 
 # registers and sram clock pins of each clock
 set latencies {}
+set sinks {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -72,38 +73,119 @@ foreach pin [all_registers -clock_pins] {
     incr unclocked
     continue
   }
+  set inst [$pin instance]
   set kind flops
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     set kind srams
   }
   dict lappend latencies [get_name $clocks] [list $late $early [get_full_name $pin] $kind]
+  dict set sinks [get_full_name $inst] [list [get_name $clocks] $late $early [[sta::sta_to_db_pin $pin] getNet] $inst]
 }
 verdict unclocked_sinks [expr {$unclocked == 0}] "$unclocked register clock pins without exactly one clock"
 
-# worst setup skew of each clock between registers that share a data path
+# tree pins from the root down to each sink
+set net_paths {}
+proc net_path {net} {
+  global net_paths
+  set name [$net getName]
+  if {![dict exists $net_paths $name]} {
+    set driver [$net getFirstOutput]
+    set path {}
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+      set path [concat [net_path [$input getNet]] [list [$inst getName]/[[$driver getMTerm] getName]]]
+    }
+    dict set net_paths $name $path
+  }
+  return [dict get $net_paths $name]
+}
+
+# pessimism credit of two sinks, the late less the early arrival at the last tree pin they share
+set credits {}
+proc crpr {source target} {
+  global sinks credits
+  set common ""
+  foreach source_pin [net_path [lindex [dict get $sinks $source] 3]] target_pin [net_path [lindex [dict get $sinks $target] 3]] {
+    if {$source_pin ne $target_pin} {
+      break
+    }
+    set common $source_pin
+  }
+  if {$common eq ""} {
+    return 0.0
+  }
+  if {![dict exists $credits $common]} {
+    set pin [sta::find_pin $common]
+    dict set credits $common [expr {[arrival_ps $pin max] - [arrival_ps $pin min]}]
+  }
+  return [dict get $credits $common]
+}
+
+# worst setup skew between two sinks of a clock that share a data path
+# report_clock_skew also takes clock gates as targets, whose clock pins sit halfway up the tree, so the pairs are found
+# here from the timer's arrivals and CRPR. Sources are taken latest first until none can beat the worst pair.
+set skews {}
+foreach clock {clk hclk} {
+  set order {}
+  set earliest ""
+  dict for {inst sink} $sinks {
+    lassign $sink sink_clock late early
+    if {$sink_clock eq $clock} {
+      lappend order [list $late $inst]
+      if {$earliest eq "" || $early < $earliest} {
+        set earliest $early
+      }
+    }
+  }
+  set worst_pair ""
+  foreach source [lsort -real -decreasing -index 0 $order] {
+    lassign $source late inst
+    if {$worst_pair ne "" && $late - $earliest <= [lindex $worst_pair 0]} {
+      break
+    }
+    set outputs [get_pins -of_objects [lindex [dict get $sinks $inst] 4] -filter "direction==output"]
+    foreach endpoint [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+      set target [get_full_name [$endpoint instance]]
+      if {![dict exists $sinks $target]} {
+        continue
+      }
+      lassign [dict get $sinks $target] target_clock target_late target_early
+      if {$target_clock ne $clock || ($worst_pair ne "" && $late - $target_early <= [lindex $worst_pair 0])} {
+        continue
+      }
+      set credit [crpr $inst $target]
+      set skew [expr {$late - $target_early - $credit}]
+      if {$worst_pair eq "" || $skew > [lindex $worst_pair 0]} {
+        set worst_pair [list $skew $inst $late $target $target_early $credit]
+      }
+    }
+  }
+  if {$worst_pair ne ""} {
+    dict set skews $clock $worst_pair
+  }
+}
+
+# the timer's own worst pair, to hold the figures above to it
 # The derates must not change after the timing update above, because report_clock_skew then reads stale latencies.
 sta::redirect_string_begin
 report_clock_skew -setup -digits 2
 set skew_report [sta::redirect_string_end]
 
-# The timer adds the setup uncertainty to its skew. It is taken out again, because the skew limit is for the tree alone.
-set skews {}
+# the timer adds the setup uncertainty to its skew, which is taken out again
+set timer_skews {}
 foreach line [split $skew_report \n] {
   if {[regexp {^Clock (\S+)$} $line -> clock]} {
-    set terms {}
-  } elseif {[regexp {^\s*(-?[0-9.]+) (source latency|target latency) (\S+)} $line -> value term pin]} {
-    dict set terms $term [list $value $pin]
-  } elseif {[regexp {^\s*(-?[0-9.]+) (clock uncertainty|CRPR)$} $line -> value term]} {
-    dict set terms $term [list $value]
-  } elseif {[regexp {^\s*(-?[0-9.]+) setup skew$} $line -> value]} {
-    set uncertainty [expr {[dict exists $terms "clock uncertainty"] ? [lindex [dict get $terms "clock uncertainty"] 0] : 0}]
-    lassign [dict get $terms "source latency"] source_latency source_pin
-    lassign [dict get $terms "target latency"] target_latency target_pin
-    dict set skews $clock [list [expr {$value - $uncertainty}] $source_pin $source_latency $target_pin \
-      [expr {0 - $target_latency}] [expr {0 - [lindex [dict get $terms CRPR] 0]}] $uncertainty]
+    set uncertainty 0.0
+  }
+  regexp {target latency (\S+)/[^/ ]+ [v^]$} $line -> target
+  regexp {^\s*(\S+) clock uncertainty$} $line -> uncertainty
+  if {[regexp {^\s*(\S+) setup skew$} $line -> value]} {
+    dict set timer_skews $clock [list [expr {$value - $uncertainty}] $target]
   }
 }
 
+# each sink counts in the mean midway between its early and late arrival
 proc print_row {label sinks early_source late_source skew} {
   set sorted [lsort -real -index 0 $sinks]
   set sum 0.0
@@ -147,16 +229,16 @@ foreach clock {clk hclk} {
     verdict ${clock}_sinks 0 "no sink is clocked by $clock"
     continue
   }
-  set sinks [dict get $latencies $clock]
+  set clock_sinks [dict get $latencies $clock]
   set skew ""
   if {[dict exists $skews $clock]} {
     set skew [lindex [dict get $skews $clock] 0]
   }
-  dict set figures $clock [list [print_row $clock $sinks $early_source $late_source $skew] $skew]
+  dict set figures $clock [list [print_row $clock $clock_sinks $early_source $late_source $skew] $skew]
 
   # flops and srams apart, where a clock has both
   set kinds {}
-  foreach sink $sinks {
+  foreach sink $clock_sinks {
     dict lappend kinds [lindex $sink 3] $sink
   }
   if {[dict size $kinds] > 1} {
@@ -166,9 +248,22 @@ foreach clock {clk hclk} {
   }
 }
 dict for {clock pair} $skews {
-  lassign $pair skew source_pin source_latency target_pin target_latency crpr uncertainty
-  puts [format "%s skew %.1f ps from %s (late %.1f ps) to %s (early %.1f ps), CRPR %.1f ps, uncertainty %.1f ps left out" \
-    $clock $skew $source_pin $source_latency $target_pin $target_latency $crpr $uncertainty]
+  lassign $pair skew source late target early credit
+  puts [format "%s skew %.1f ps from %s (late %.1f ps) to %s (early %.1f ps), CRPR %.1f ps" \
+    $clock $skew $source $late $target $early $credit]
+}
+dict for {clock pair} $timer_skews {
+  lassign $pair skew target
+  puts [format "%s skew %.1f ps in report_clock_skew, to %s" $clock $skew $target]
+}
+
+# equal to the timer's skew where its target is a sink, and never above it
+dict for {clock pair} $timer_skews {
+  lassign $pair timer_skew timer_target
+  set skew [expr {[dict exists $skews $clock] ? [lindex [dict get $skews $clock] 0] : ""}]
+  set floor [expr {[dict exists $sinks $timer_target] ? $timer_skew - 0.1 : 0}]
+  verdict ${clock}_skew_timer [expr {$skew ne "" && $skew >= $floor && $skew <= $timer_skew + 0.1}] \
+    [format "%s ps from the sinks, %.1f ps in report_clock_skew" [expr {$skew eq "" ? "none" : [format %.1f $skew]}] $timer_skew]
 }
 puts ""
 
@@ -217,7 +312,7 @@ if {$corner eq "SS"} {
   verdict clk_insertion [expr {$insertion <= $insertion_limit}] \
     [format "%.1f ps at SS in %s, late and derated (limit %d ps)" $insertion $mode $insertion_limit]
   if {$skew eq ""} {
-    verdict clk_skew 0 "the timer reports no skew for clk at SS in $mode"
+    verdict clk_skew 0 "no pair of clk sinks with a data path found at SS in $mode"
   } else {
     verdict clk_skew [expr {$skew <= $skew_limit}] \
       [format "%.1f ps at SS in %s, derated with CRPR (limit %d ps)" $skew $mode $skew_limit]
