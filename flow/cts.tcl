@@ -168,6 +168,7 @@ for {set round 1} {$round <= $clock_split_rounds} {incr round} {
 # balance the entries on the placement's parasitics, then bring early port registers to the mean
 balance_clock {} {detailed_placement; estimate_parasitics -placement}
 set late_ports [align_port_registers $port_tolerance 2 {detailed_placement; estimate_parasitics -placement}]
+balance_leaves $leaf_quantile $leaf_tolerance 3 {detailed_placement; estimate_parasitics -placement}
 
 # double spacing on the trunk and its strands
 create_ndr -name clock_trunk -width "[dict get $trunk_ndr layers] *1" \

@@ -39,6 +39,8 @@ set region_columns 3
 set region_rows 4
 set balance_rounds 4
 set balance_tolerance 6
+set leaf_quantile 0.95
+set leaf_tolerance 9
 set insertion_budget 350
 set skew_budget 80
 # the width tables of M4 to M7 allow no double width (M5 steps from 24 to 120 nm), so the trunk keeps the
@@ -506,6 +508,102 @@ proc balance_clock {prepare settle {rounds ""}} {
     }
     uplevel #0 $settle
   }
+}
+
+# A leaf whose sinks are early gets a chain of delay cells at its driver's input, and a sink tapped off a net that
+# also feeds buffers gets one at its own clock pin, up to a high quantile of the sinks' latencies at the slow
+# corner. The skew limit holds with the 5% derates, which add about 40 ps to the spread of the sinks' own
+# latencies at SS, and the entries' balancing leaves the leaves of a large gate up to 45 ps apart (run record R38).
+proc leaf_drivers {} {
+  set leaves {}
+  set tapped {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_*delay_* [$inst getName]]} continue
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        incr buffers
+      } else {
+        lappend sinks [pin_name $iterm]
+      }
+    }
+    if {$buffers} {
+      lappend tapped {*}$sinks
+    } elseif {[llength $sinks]} {
+      dict set leaves [$inst getName] $sinks
+    }
+  }
+  return [list $leaves $tapped]
+}
+
+proc balance_leaves {quantile tolerance rounds settle} {
+  global delay_cell
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stage_delay 18.0
+  lassign [leaf_drivers] leaves tapped
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set latencies [sink_latencies clk slow]
+    # the target is taken from the tree as the entries' balancing left it, since every chain raises the quantile
+    if {$round == 0} {
+      set values [lsort -real [dict values $latencies]]
+      set target [lindex $values [expr {int([llength $values] * $quantile)}]]
+    }
+    set edits {}
+    set early 0
+    dict for {name sinks} $leaves {
+      set found [lmap pin $sinks {expr {[dict exists $latencies $pin] ? [dict get $latencies $pin] : [continue]}}]
+      if {![llength $found]} continue
+      set error [expr {$target - [mean $found]}]
+      set entry [leaf_entry [[$block findInst $name] findITerm A]]
+      set length [llength [dict get $entry chain]]
+      set wanted [expr {max(0, $length + int(round($error / $stage_delay)))}]
+      if {$error > $tolerance} {
+        incr early
+      }
+      if {abs($error) > $tolerance && $wanted != $length} {
+        lappend edits $entry $wanted
+      }
+    }
+    foreach pin $tapped {
+      if {![dict exists $latencies $pin]} continue
+      set error [expr {$target - [dict get $latencies $pin]}]
+      set entry [leaf_entry [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]]
+      set length [llength [dict get $entry chain]]
+      set wanted [expr {max(0, $length + int(round($error / $stage_delay)))}]
+      if {$error > $tolerance} {
+        incr early
+      }
+      if {abs($error) > $tolerance && $wanted != $length} {
+        lappend edits $entry $wanted
+      }
+    }
+    puts [format "leaf balance round %d: %d of %d leaves and tapped sinks early, target %.1f ps, %d to change" $round \
+      $early [expr {[dict size $leaves] + [llength $tapped]}] $target [expr {[llength $edits] / 2}]]
+    if {$round == $rounds || ![llength $edits]} break
+    foreach {entry wanted} $edits {
+      set_chain $entry $wanted
+    }
+    uplevel #0 $settle
+  }
+}
+
+# a clock input pin with its chain of delay cells, in the form set_chain takes
+proc leaf_entry {pin} {
+  set chain {}
+  set net [$pin getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clk_delay_* [[$driver getInst] getName]]} {
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [dict create pin $pin feed $net chain $chain]
 }
 
 # registers on the data ports of clk, whose budgets count from the mean clock arrival, so each must be clocked
