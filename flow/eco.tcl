@@ -113,7 +113,7 @@ proc eco_repair {args} {
 }
 
 # only new and resized cells move: every other cell is locked while they are legalized
-proc legalize_new {places masters} {
+proc lock_unchanged {places masters} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -123,10 +123,28 @@ proc legalize_new {places masters} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  return $locked
+}
+
+# R39's first round stopped on DPL-0036: two of 27 new buffers found no free site among the locked cells and the
+# fill left beyond their windows, so a failed legalization clears windows ten times as long and three rows deep
+# around every changed cell and places again
+proc legalize_new {places masters} {
+  set locked [lock_unchanged $places $masters]
+  set cleared 0
+  if {[catch detailed_placement message]} {
+    puts "eco: legalization failed ($message), fill cleared in wider windows"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set cleared [clear_fill_around [round_changes $places $masters] $places 30000 3]
+    set locked [lock_unchanged $places $masters]
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  return $cleared
 }
 
 # the cells that a round made, resized or moved, fill left out
@@ -147,10 +165,9 @@ proc round_changes {places masters} {
 # legalization finds free sites beside it and the fill elsewhere stays as the route stage left it: a round that
 # removed and placed every filler and decap again changed the cells beside pins whose nets it did not route again
 # (run R23). The window reaches 3 um along the row and one row above and below.
-proc clear_fill_around {insts places} {
+proc clear_fill_around {insts places {reach 3000} {rows 1}} {
   set block [ord::get_db_block]
-  set row_height 270
-  set reach 3000
+  set row_height [expr {270 * $rows}]
   set windows {}
   foreach inst $insts {
     set box [$inst getBBox]
@@ -372,7 +389,7 @@ if {$step eq "round"} {
   }
   set fill_before [fill_count]
   set cleared [clear_fill_around [round_changes $places $masters] $places]
-  legalize_new $places $masters
+  incr cleared [legalize_new $places $masters]
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
