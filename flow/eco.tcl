@@ -376,11 +376,16 @@ if {$step eq "round"} {
   if {[dict get $state early_ports] > 0} {
     align_port_registers $port_tolerance 1 {}
   }
+  # the hold cells serve the hold repair alone: R41's first round made a long wire's repeater of an HB1xp67
+  # (wire16327, 174 ps and 377 ps of slew on a path into the FFT's read word), and setup fell from -30.1 to -44.3 ps
+  set_dont_use $hold_cells
   if {[dict get $state setup_wns_slow_ps] < $eco_setup_margin} {
     eco_repair repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap,sizeup,buffer \
       -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
   }
+  unset_dont_use $hold_cells
   eco_repair repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_buffer_percent
+  set_dont_use $hold_cells
   # the round's own edits can break slew and capacitance limits, and nothing after it repairs them
   eco_repair repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
   # the resizer leaves the scan-enable tree alone (case analysis), so its loads over the target get buffers here
