@@ -190,7 +190,7 @@ The "covered by" column names the bench run (``+test=...``), the unit test (``te
      - Kept: the twiddle unit, the multiplier and the instruction format are each one design for all their uses, and removing the bits would need a variant per instance for seven flops. The synthesis keeps them (``-keepdc``).
      - the register report; the ``rtl`` check pairs each by name
    * - R4-5
-     - The synthesized netlist holds 96 flip-flops whose D pin a tie cell drives, which the stock passes do not find but ABC's SAT sweeping does (``make register-report``, ``abc`` lines): carry-save carry bits 2, 3 and 5 of the lanes' and update units' multipliers, bit 3 of the two-product units', bits 2 to 5 and 7 of the solver's mantissa multiplier, sum bit 31 of the lanes' multipliers (constant 1), ``status[7:5]`` and ``status[31:29]`` of the status counters, one twiddle fold index bit, three twiddle quadrant flags and ``u_solver.ir_a[4]`` (these four also in R4-4), and the first stage of each reset synchronizer (D tied high by design).
+     - The synthesized netlist holds 102 flip-flops whose D pin a tie cell drives, which the stock passes do not find but ABC's SAT sweeping does (``make register-report``, ``abc`` lines): carry-save carry bits 2 to 5 and 30 of the lanes' multipliers (which of them depends on the lane's operand widths) and 2, 3 and 5 of the update units', bit 3 of the two-product units', bits 2 to 5 and 7 of the solver's mantissa multiplier, sum bit 31 of the lanes' multipliers (constant 1), ``status[7:5]`` and ``status[31:29]`` of the status counters, one twiddle fold index bit, three twiddle quadrant flags and ``u_solver.ir_a[4]`` (these four also in R4-4), and the first stage of each reset synchronizer (D tied high by design).
      - minor
-     - Open: the two reset synchronizer stages serve the function; the other 94 serve nothing, and removing them is an RTL change per multiplier shape and for the status word that release 1.2 does not make. The synthesis keeps them, so the ``rtl`` check pairs each, and ties each D pin with a tie cell of its own.
+     - Open: the two reset synchronizer stages serve the function; the other 100 serve nothing, and removing them is an RTL change per multiplier shape and for the status word that release 1.2 does not make. The synthesis keeps them, so the ``rtl`` check pairs each, and ties each D pin with a tie cell of its own.
      - the register report

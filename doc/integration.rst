@@ -10,7 +10,7 @@ The eight copies stand side by side in one row, all in the same orientation (R0)
 
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en`` and the AHB port enter on the south edge, the basis ports on the north edge. Each copy has its own AHB select, basis inputs and scan chains.
 
-Each crossing is a register-to-register path from a copy's ``ul_out`` register to the next copy's first ``ul_in`` register, within one ``clk`` period (904.224 ps). The interface document splits it evenly: a copy's ``ul_out`` is valid at most 452 ps after its mean clock arrival, and its ``ul_in`` registers need the data at most 452 ps after theirs, with a hold budget of 0 ps on both sides. The budgets count from the mean arrival at the copy's registers, so they hold as long as the chip delivers ``clk`` to the pins of neighbouring copies with equal latency. On the final database of run R16 (release 1.1 candidate), timed with two abutted copies flat and with extracted parasitics, every path through the east copy's ``ul_in`` pins has at least 288.0 ps of setup slack (at SS) and 141.6 ps of hold slack (at FF) (``make compare-instances``; 404.8 and 123.5 ps in release 1.0, run R14). The setup slack fell because the bus pipeline's logic, with slack to spare, moved to RVT cells.
+Each crossing is a register-to-register path from a copy's ``ul_out`` register to the next copy's first ``ul_in`` register, within one ``clk`` period (904.224 ps). The interface document splits it evenly: a copy's ``ul_out`` is valid at most 452 ps after its mean clock arrival, and its ``ul_in`` registers need the data at most 452 ps after theirs, with a hold budget of 0 ps on both sides. The budgets count from the mean arrival at the copy's registers, so they hold as long as the chip delivers ``clk`` to the pins of neighbouring copies with equal latency. The comparison of run R43 (``make compare-instances``) times two abutted copies flat with extracted parasitics and on their Liberty views, at SS, TT and FF.
 
 Supply
 ------
@@ -35,14 +35,14 @@ The chip provides horizontal M8 straps over the row of copies:
 
 The crossings are the block's feed points in the sign-off IR drop analysis. ``scripts/power_sources.py`` (``make power-sources``) finds them on the block's database at this pitch and writes ``signoff/pimc.power.toml``, which the sign-off configuration includes. The M8 straps themselves, M9 and the bumps are the chip's and are left out of the block's drop: a chip analysis adds their drop on top.
 
-Under the bench's sustained workload at SS, one copy draws 32.9 mW, of which 22.9 mW is in the SRAMs, and its static drop from these feed points is 0.81% (5.1 mV) at worst (run R26, release 1.1.2; 0.82% in runs R16 and R24). Release 1.0 drew 63.2 mW, of which 51.2 mW in the SRAMs, with a drop of 0.94% (5.9 mV) (run R14). The SRAM figures are each SRAM's Liberty power, from the platform's typical-only view, plus the specification's 2.0 mW added to each SRAM: 3.12 plus 2.0 mW each in R14, and 0.29 plus 2.0 mW each in R16, where an SRAM's clock reaches it only in the cycles that access it. Both figures are therefore estimates.
+Under the bench's sustained workload at SS, one copy draws 32.8 mW, of which 22.8 mW is in the SRAMs, and its static drop from these feed points is 0.64% (4.0 mV) at worst (run R43, release 1.2). The SRAM figures are each SRAM's Liberty power, from the platform's typical-only view, plus the specification's 2.0 mW added to each SRAM, where an SRAM's clock reaches it only in the cycles that access it. Both figures are therefore estimates.
 
 Clocks and resets
 -----------------
 
-``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the registers of run R26 (release 1.1.2), without derates, is:
+``clk`` reaches each copy's pin from the chip's clock tree. The block's own tree from the pin to the registers is in its views (the Liberty models carry the clock-to-output and setup and hold times with the insertion delay inside them). The latency from the pin to the register and SRAM clock pins of run R43 (release 1.2) is given with the constraints' 5% derates: the earliest is an early arrival, the latest a late one, the mean is each sink's midpoint between the two, and the skew is taken between sinks that share a data path, with common path pessimism removed.
 
-.. list-table:: ``clk`` latency from the pin, run R26 (``make clock-report``)
+.. list-table:: ``clk`` latency from the pin, derated, run R43 (``make clock-report``)
    :header-rows: 1
 
    * - corner
@@ -50,19 +50,19 @@ Clocks and resets
      - earliest, latest (ps)
      - skew (ps)
    * - SS
-     - 300.7
-     - 273.1, 336.4
-     - 63.3
+     - 279.0
+     - 239.0, 324.0
+     - 75.7
    * - TT
-     - 240.2
-     - 217.9, 274.6
-     - 56.7
+     - 224.4
+     - 191.4, 263.7
+     - 67.9
    * - FF
-     - 208.0
-     - 187.9, 240.6
-     - 52.6
+     - 195.4
+     - 166.0, 235.3
+     - 65.0
 
-The eight copies have the same tree, so the chip balances them by giving their ``clk`` pins equal latency, within the skew that the crossing budgets leave. A chip tree that cannot reach the pins equally must add the difference to the budgets of the crossings concerned. ``hclk`` reaches the fabric-side registers with a mean of 73 ps at SS and is not balanced against ``clk``, since every crossing between them is synchronized.
+The eight copies have the same tree, so the chip balances them by giving their ``clk`` pins equal latency, within the skew that the crossing budgets leave. A chip tree that cannot reach the pins equally must add the difference to the budgets of the crossings concerned. ``hclk`` reaches the fabric-side registers with a mean of 71.7 ps at SS (derated, R43) and is not balanced against ``clk``, since every crossing between them is synchronized.
 
 Both resets are asynchronous at the pins, synchronized inside the block and distributed by the chip to every copy. They must be held low for at least 40 ``clk`` cycles (``rst_n``) and 10 ``hclk`` cycles (``hresetn``).
 
@@ -91,7 +91,7 @@ Each copy has nine scan chains, shifted with ``scan_en`` high at up to 200 MHz (
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 1,153 each, 1,154 in chain 3
+     - 1,161 in chains 0, 2, 4 and 6, 1,160 in chains 1, 3, 5 and 7
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
@@ -104,7 +104,7 @@ Hand-off views
 
 ``make views`` writes, from the final database:
 
-* ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps as pins and obstructions on every layer used (``make check-lef`` holds it to the netlist's ports, each pin's edge and layer, every ``ul_out`` bit at its ``ul_in`` bit's height and layer, the straps and the obstructions; on the R14 and R16 abstracts it passes);
+* ``pimc.lef``: the abstract, with the pins on M4 and M5, the M7 supply straps as pins and obstructions on every layer used (``make check-lef`` holds it to the netlist's ports, each pin's edge and layer, every ``ul_out`` bit at its ``ul_in`` bit's height and layer, the straps and the obstructions; on the abstract of R43 it passes);
 * ``pimc_SS.lib``, ``pimc_TT.lib`` and ``pimc_FF.lib``: the late timing models, each written in a session with one corner loaded, from the mission-mode SDC read without its ``set_driving_cell`` lines, so that no port driver is counted into the arcs;
 * ``pimc_SS_early.lib``, ``pimc_TT_early.lib`` and ``pimc_FF_early.lib``: the early models of the same cell, written in the same sessions;
 * ``pimc.v``, ``pimc_CORNER.spef`` and ``pimc.sdc``: the netlist, the extracted parasitics and the constraints as the flow read them;
@@ -112,7 +112,7 @@ Hand-off views
 
 A chip reads the late model of a corner with ``read_liberty -max`` for setup and the early model of the same corner with ``read_liberty -min`` for hold. The two contain the same setup and hold checks at the inputs and the same clock arcs, and differ only in the clock-to-output delays and output transitions, which in the early model are moved to the earliest arrival at each port. ``write_timing_model`` writes only the late arrival, so a chip that reads the late model alone times hold on ``ul_out`` 13 to 33 ps and on ``ahb_hrdata`` 139 to 342 ps too kindly. The early tables are the late ones moved by a constant, so they are exact at the port's own load and follow the late driver's slope elsewhere.
 
-The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins and through the west copy's ``ahb_hrdata`` and ``scan_out`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. The ``ahb_hrdata`` and ``scan_out`` ports of the pair carry loads from 2 to 40 fF over their bits, so that the early tables are compared away from the block's own port load. On the views of run R16 the bus agrees within 7.4 ps at setup and 6.9 ps at hold, ``ahb_hrdata`` within 2.5 ps and ``scan_out`` within 2.4 ps (release 1.0, run R14: 4.4, 5.2, 2.5 and 2.8 ps). No standing check of the project reads the GDS as a chip would place it or ``pimc.sdc``; these views are unchecked.
+The two-instance comparison (``make compare-instances``) reads the pair of Liberty models and the flat netlists with the stitched SPEF, and holds every path through the east copy's ``ul_in`` pins and through the west copy's ``ahb_hrdata`` and ``scan_out`` pins to within 10 ps between the two, setup and hold, at SS, TT and FF. The ``ahb_hrdata`` and ``scan_out`` ports of the pair carry loads from 2 to 40 fF over their bits, so that the early tables are compared away from the block's own port load. On the views of run R43 (release 1.2) the bus agrees within 5.7 ps at setup and 6.7 ps at hold, ``ahb_hrdata`` within 2.5 ps and ``scan_out`` within 2.8 ps. No standing check of the project reads the GDS as a chip would place it or ``pimc.sdc``; these views are unchecked.
 
 The views are written by the flow and are not committed.
 

@@ -36,7 +36,7 @@ Overview
 
 ``NUM_BRANCHES`` (2 or 3) sets the number of basis branches. The default and the built value is 3. With 2, branch 2's three SRAMs, its capture and its spectrum reads are left out and the solve shrinks to 2x2. The first synthesis gave about 73,000 cells and 10,200 um2 of cells with three branches. The plan had put the design at 52,000 cells and 12,000 um2. The cell count is higher because the Booth multipliers and their compressor trees map to many small ASAP7 cells, while the area is lower. Since the floorplan and utilization follow area, three branches come nearest the plan and the value is fixed at 3 (run record R01).
 
-The planned cell count is therefore corrected to the measured one, with every unit at its planned function: 85,358 cells after placement and repair of the frozen netlist (run R06), of which 9,413 are flops. The clock tree, hold repair and the ECO rounds add about 9,000 more. Nothing was added or removed to move the count toward the first plan.
+The planned cell count is therefore corrected to the measured one, with every unit at its planned function: 86,856 cells after placement and repair (run R39), of which 9,472 are flops. The clock tree, hold repair and the ECO rounds add about 9,000 more. Nothing was added or removed to move the count toward the first plan.
 
 Number formats
 --------------
@@ -387,110 +387,61 @@ A gap under 14 um beside an SRAM gets a placement blockage, since no tap fits th
 
 **Clock.** ``clk`` enters on the south edge east of the south SRAM row, over logic rows, so the root buffer sits at the pin. A trunk runs north to a balanced tree. The farthest sink is about 360 um of wire away. Each SRAM's clock gate stands beside the SRAM's clock pin and drives it through one buffer, since the pin carries 25 fF, and the gate is balanced like the register gates. Its enable is the SRAM's ``ce`` with no reset term, because the macro has no reset and the record SRAM's ``ce`` is high throughout the clear sequence. The insertion budget at the slow corner is below.
 
-.. list-table:: Clock insertion budget, SS, with the path to the latest sink (``make clock-report``, no derates): release 1.0 (runs R11, R13 and R14, equal), the release 1.1 candidate (run R16), release 1.1.1 (run R24) and release 1.1.2 (run R26)
+.. list-table:: Clock insertion budget at SS with the path to the latest sink, late arrivals with the constraints' 5% derate (``make clock-report``, run R43)
    :header-rows: 1
 
    * - stage
      - budget (ps)
-     - R14 (ps)
-     - R16 (ps)
-     - R24 (ps)
-     - R26 (ps)
+     - R43 (ps)
    * - root buffer at the pin
      - 30
-     - 22.7
-     - 22.8
-     - 22.8
-     - 22.8
+     - 23.8
    * - trunk to the band centre, about 150 um on M5, with a bank of repeaters and a branch driver
      - 80
-     - 107.0
-     - 90.7
-     - 96.2
-     - 94.9
-   * - delay cells that balance the gated and free branches
-     - 
-     - 80.7
-     - 88.9
-     - 135.3
-     - 136.3
+     - 101.5
    * - clock gate
      - 
-     - 27.6
-     - 21.9
-     - none (a free register)
-     - none (a free register)
-   * - balanced branch and leaf levels below the gate (three)
+     - 32.9
+   * - balanced branch levels below the gate (three)
      - 190
-     - 102.2
-     - 114.0
-     - 79.6
-     - 82.4
+     - 93.6
+   * - delay cells that balance the leaves, and the leaf
+     - 
+     - 72.3
    * - margin
      - 50
-     - 9.8
-     - 11.6
-     - 16.0
-     - 13.6
+     - 26.0
    * - total
      - 350
-     - 340.2
-     - 338.4
-     - 334.0
-     - 336.4
+     - 324.0
 
-The first plan counted the gates and the balancing inside the branch levels. The balancing cells bring every branch to the latest one, so the margin left at SS is small. In R16 the branch drivers, feeds and leaves are BUFx12 where R14 had BUFx24 and BUFx16f: the lighter loads took 16 ps off the trunk, and the smaller leaves gave 12 ps of it back below the gate. Every register and SRAM clock pin is held to 45 ps of slew on the placement's parasitics when the tree is built, so that the routed tree stays under the 60 ps limit (43.9 ps worst at SS in R16, 43.4 ps in R24, 42.6 ps in R26). In R24 and R26 the latest sink is a register without a gate, whose
-region root follows four delay cells.
+The first plan counted the gates and the balancing inside the branch levels. The branch drivers, feeds and leaves are BUFx12. Every register and SRAM clock pin is held to 45 ps of slew on the placement's parasitics when the tree is built, so that the routed tree stays under the 60 ps limit (40.7 ps worst at SS in R43). In R43 the latest sink is a lane register behind the multiplier gate, whose leaf follows one delay cell of the leaf balancing.
 
-Skew must stay under 80 ps at the slow corner (66.5 ps in R16, 60.1 ps in R24, 63.3 ps in R26).
+Insertion and skew are held at SS with the constraints' 5% derates: insertion is the latest late arrival at a register or SRAM clock pin, and skew the largest difference between the late arrival at one sink and the early arrival at another that shares a data path with it, less the common path pessimism. The derates add about 40 ps to the spread of the sinks' own latencies, so the tree is balanced at two levels. Delay cells ahead of the early entries (clock gates, region roots and SRAM gates) bring each entry's mean latency to the latest one's, and after that every leaf whose sinks are more than 9 ps early against the 95th percentile of the sink latencies, and every sink tapped off a net that also feeds buffers, gets a chain of delay cells of its own. In R43 the derated skew at SS is 75.7 ps, from a register of the solver's register file to the solver's aligner.
 
-**Power.** Power and IR drop are judged at SS under the bench's workload. Each SRAM counts with its Liberty power, which charges its clock pin's energy on every edge that reaches it, plus the 2.0 mW that the requirements add to each SRAM. The SRAM clocks are gated by their chip enables, clock gates sit in front of every register bank that idles, and the clock tree is SLVT for its insertion delay, with drivers no larger than BUFx16f. After routing, logic cells with more than 80 ps of setup slack take the RVT twin of their LVT cell. The sign-off's figures of runs R16, R24 (release 1.1.1) and R26 (release 1.1.2) against release 1.0 (run R14) are below (``make power-report``).
+**Power.** Power and IR drop are judged at SS under the bench's workload. Each SRAM counts with its Liberty power, which charges its clock pin's energy on every edge that reaches it, plus the 2.0 mW that the requirements add to each SRAM. The SRAM clocks are gated by their chip enables, clock gates sit in front of every register bank that idles, and the clock tree is SLVT for its insertion delay, with drivers no larger than BUFx16f. After routing, logic cells with more than 80 ps of setup slack take the RVT twin of their LVT cell. The sign-off's figures of run R43 (release 1.2) are below (``make power-report``).
 
-.. list-table:: Power at SS under the workload, mW
+.. list-table:: Power at SS under the workload, mW, run R43
    :header-rows: 1
 
    * - group
-     - R14
-     - R16
-     - R24
-     - R26
+     - R43
    * - SRAMs, Liberty power
-     - 31.21
-     - 2.92
-     - 2.92
-     - 2.92
+     - 2.83
    * - SRAMs, 2.0 mW each added
      - 20.00
-     - 20.00
-     - 20.00
-     - 20.00
    * - clock tree and clock gates
-     - 5.45
-     - 3.88
-     - 3.88
-     - 3.86
+     - 4.02
    * - registers
-     - 2.72
-     - 2.70
-     - 2.70
-     - 2.70
+     - 2.69
    * - combinational cells
-     - 3.85
-     - 3.42
-     - 3.42
-     - 3.44
+     - 3.27
    * - logic (all but the SRAMs)
-     - 12.02
-     - 10.00
-     - 10.00
-     - 10.01
+     - 9.98
    * - total
-     - 63.24
-     - 32.92
-     - 32.91
-     - 32.93
+     - 32.81
 
-The goals are at most 40.0 mW in all and 11.0 mW outside the SRAMs. Of the logic's 1.32 mW of leakage in R16, 0.67 mW is in SLVT cells (mostly the tree), 0.59 mW in LVT and 0.06 mW in the 45,750 RVT cells; in R24, 0.67, 0.60 and 0.05 mW in 45,833 RVT cells; in R26, 0.68, 0.60 and 0.05 mW in 45,634 RVT cells. Cells with no timed path at their outputs, such as the buffers of the ``scan_en`` tree, keep their LVT cells since release 1.1.1, because the recovery's path check cannot see what a slower cell does to their loads' slew.
+The goals are at most 40.0 mW in all and 11.0 mW outside the SRAMs. After the leakage recovery 46,451 cells are RVT. Cells with no timed path at their outputs, such as the buffers of the ``scan_en`` tree, keep their LVT cells, because the recovery's path check cannot see what a slower cell does to their loads' slew.
 
 
 Verification
@@ -500,6 +451,6 @@ The Python reference model in ``model/`` is bit-exact at the bin level. It write
 
 The kit's simulation model of the SRAM ORs each write into the old word. The testbench and the unit benches therefore use a copy of it in which a write replaces the word, and the sign-off's simulations use the project's own model, ``tb/models/fakeram_256x128.v``, which does the same. In both, a write cycle reads the old word, and a clock edge with ``ce_in`` low leaves the read data undefined. Because the wrapper gates the macro's clock with ``ce``, such an edge reaches the macro only while ``scan_en`` is high. In functional operation the read data hold the last word read until the next access, and no reader uses them after the cycle that follows its own access.
 
-**RTL freeze.** The RTL in ``rtl/`` is frozen as of the first full back-end run (R08). No report, review finding or failing test of that run called for an RTL change: the paths that were short after the clock tree closed by repair, and the bench, coverage (99.6% of lines, 99.5% of branches) and mutant checks pass on it. Later changes to the design are made as ECOs on the routed database, with the RTL left as it is, unless a report, review finding or failing test calls for an RTL change. Release 1.1 made one: the SRAM wrapper gates its macro's clock, because the sign-off power table of release 1.0 (run R14) charged each SRAM 2.98 mW at its clock pin while its chip enable was high in at most 8.1% of the workload's cycles. The work on release 1.2, which has no passing release run yet, made two: the synthesis register report (``make register-report``, design review R4-1 and R4-2) found that every Booth multiplier and two-product unit registered two carry bits that are 0 in every instance, and that the FFT engine registered the twiddle index of product 2 apart from product 1's, of which it is a one-bit shift; the carry bits are no longer registered and one step register serves both products. Neither changes an output; the bench runs unchanged. From the freeze on, CI runs the coverage check on every landing.
+**RTL freeze.** The RTL in ``rtl/`` is frozen as of the first full back-end run (R08). No report, review finding or failing test of that run called for an RTL change: the paths that were short after the clock tree closed by repair, and the bench, coverage (99.6% of lines, 99.5% of branches) and mutant checks pass on it. Later changes to the design are made as ECOs on the routed database, with the RTL left as it is, unless a report, review finding or failing test calls for an RTL change. Release 1.1 made one: the SRAM wrapper gates its macro's clock, because the sign-off power table of release 1.0 (run R14) charged each SRAM 2.98 mW at its clock pin while its chip enable was high in at most 8.1% of the workload's cycles. Release 1.2 made three. The solver's unit bench drove a second write-back of the RB whose record a solve was reading, and the solve then used parts of two records, so a solve that the write-back lists again during its record reads is now dropped (Solver). The synthesis register report (``make register-report``, design review R4-1 and R4-2) found that every Booth multiplier and two-product unit registered two carry bits that are 0 in every instance, and that the FFT engine registered the twiddle index of product 2 apart from product 1's, of which it is a one-bit shift; the carry bits are no longer registered and one step register serves both products. Neither changes an output; the bench runs unchanged. From the freeze on, CI runs the coverage check on every landing.
 
-**Synthesis keeps the RTL's registers.** ``flow/synth.tcl`` runs no FSM recoding, keeps registers with a constant input or equal to another (``-keepdc`` on ``opt``, ``opt_expr`` and ``wreduce``) and folds no register into a ROM's read port (``memory -nordff``), so every register of the RTL has a flip-flop of its own in the netlist (9,248 of the 9,471 under one of the names that the RTL gives its net, the other 223 under a name that synthesis gave the same net, such as a lane's ``addend`` for its multiplier's ``product``) and the sign-off's ``rtl`` check proves the final netlist against the RTL register by register. ``make register-report`` lists what the stock passes would have taken away, and the design review (R4-1 to R4-4) gives what was done with each.
+**Synthesis keeps the RTL's registers.** ``flow/synth.tcl`` runs no FSM recoding, keeps registers with a constant input or equal to another (``-keepdc`` on ``opt``, ``opt_expr`` and ``wreduce``) and folds no register into a ROM's read port (``memory -nordff``), so every register of the RTL has a flip-flop of its own in the netlist (9,472), most under one of the names that the RTL gives its net and the rest under a name that synthesis gave the same net, such as a lane's ``addend`` for its multiplier's ``product``, and the sign-off's ``rtl`` check proves the final netlist against the RTL register by register. ``make register-report`` lists what the stock passes would have taken away, and the design review (R4-1 to R4-4) gives what was done with each.

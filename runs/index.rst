@@ -358,3 +358,69 @@ Each row is one run of the flow on the full design (NUM_BRANCHES = 3, ten SRAMs,
      - 12,705
      - 58.8%
      - ``r28_r37_release.rst``
+   * - R38
+     - trial of f3d9d0f (synthesis without ``dc2``) through global routing, with three clock-tree probes on its placement (figures after global routing)
+     - +4.4
+     - 0
+     - +2.5
+     - 0
+     - n/a
+     - 94,657
+     - 
+     - 
+     - ``r38_r43_release.rst``
+   * - R39
+     - ``make signoff`` of b6f6c58 with an empty build folder: failed in the ECO stage's first round on DPL-0036 (figures after detailed routing)
+     - -30.1
+     - 
+     - -0.5
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - 
+     - ``r38_r43_release.rst``
+   * - R40
+     - ``make signoff`` of e400dc4 (leaves to the 99th percentile) with an empty build folder: stopped in the ECO stage, derated skew 87.8 ps (figures after detailed routing)
+     - -11.7
+     - 
+     - -2.3
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - 
+     - ``r38_r43_release.rst``
+   * - R41
+     - ``make signoff`` of 21b8678 on R39's stages: stopped in the ECO stage's second round (figures after round 1)
+     - -44.3
+     - 
+     - +10.1
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - 
+     - ``r38_r43_release.rst``
+   * - R42
+     - ``make signoff`` of 8ea1c57 on R40's stages: stopped in the ECO stage's first round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r38_r43_release.rst``
+   * - R43
+     - ``make signoff`` of b40c406 on R39's stages: SIGNOFF PASS, release 1.2
+     - +15.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 95,055
+     - 12,698
+     - 58.8%
+     - ``r38_r43_release.rst``

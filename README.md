@@ -4,49 +4,58 @@ Erinome-PIMC is a frequency-domain passive-intermodulation canceller for the upl
 
 ![routed pimc](doc/images/final.png)
 
-The picture shows the routed design of run R26 (the layout of release 1.1.2, built from an empty build folder) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
+The picture shows the routed design of run R43 (the layout of release 1.2) without its filler cells: SRAM rows north and south, logic in the band between them, SLVT cells (mostly the clock tree) in orange, LVT and RVT cells alike in grey, and the M7 supply straps in light blue.
 
-**Status: release 1.1.2 is commit ed43017, signed off by its release run R26: SIGNOFF PASS**, and it stays the current release. Work on release 1.2 (the final netlist proved against the RTL register by register, with no `[[retimed]]` list) has landed up to its release run, which has not passed: synthesis now keeps every RTL register, the sign-off's `rtl` check on the placed netlist proves every output, register and SRAM input with no point left to random runs (99 s, run record R28 to R37), and the last release run of it, R36 (9140b11), stopped in the ECO stage with setup at -8.6 ps on one path at SS (`u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg`) that the ECO's repair could not move. See Release 1.2 (not signed off) below. Release 1.1.2 was signed off with 28 checks passed and the rest not applicable, both power goals met (32.9 mW against 40.0, 10.0 mW outside the SRAMs against 11.0) and all 21 own-check steps passing; `signoff/pending` and `tb/pending` are empty. R26 was `make signoff` from a clean clone with `build/` linked to an empty folder and an empty `HOME`: every stage, from synthesis to the views, was built in the run, which took 154 minutes with the sign-off. R27, a second build of the same commit from another empty folder beside it, repeated every stage through the ECO stage: to the byte through the clock tree, and in its logs, DEF, guides and parasitics after it (run record R25 to R27). Release 1.1.2 closes the rebuild job: release 1.1.1 (ff6ca5d, run R24) had the same function and power but had been signed off on stored stages, since the same flow built from nothing stopped in the ECO stage on DRT-1231 (R19, R23). Release 1.0 (aa6a23b, run R14) still rebuilds from its own checkout.
+**Status: release 1.2 is commit b40c406, signed off by its release run R43: SIGNOFF PASS** with 27 checks passed and the rest not applicable, both power goals met (32.8 mW against 40.0, 9.98 mW outside the SRAMs against 11.0) and all 19 own-check steps passing; `signoff/pending` and `tb/pending` are empty. Release 1.2 proves the final netlist against the RTL register by register with no `[[retimed]]` list, mends a solver defect (a solve could read a record that a write-back of the same RB was rewriting), and holds clock insertion and skew with the constraints' derates (324.0 ps and 75.7 ps at SS). R43 was `make signoff` from a clean clone of b40c406 with an empty `HOME`, with `build/` linked to a copy of the stages of R39 (b6f6c58, built from an empty build folder) through detailed routing: the commits between them change only the ECO stage, so those stages' digests are equal, and the run built the ECO stage, the final database, GDS and views and ran the sign-off and the own checks. No build of b40c406 from an empty folder was run; R39 stopped in its ECO stage, and the two ECO fixes in b40c406 came from it and from R41 (run record R38 to R43). Release 1.1.2 (ed43017, R26) and release 1.0 (aa6a23b, R14) rebuild from their own checkouts. The sign-off's `lock` check was not applicable in R43, since its clone lay outside the working folder that holds the lock; `signoff run --only lock` in the working tree passes on the same files.
 
 ## Targets and measured results
 
-Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of run R26, the release run of release 1.1.2 (`make signoff` from a clean checkout of ed43017 with an empty build folder; run record R25 to R27). Release 1.0's (run R14, aa6a23b) are given where they differ.
+Timing is with extracted parasitics, 5% OCV, 27 ps setup and 8 ps hold uncertainty and propagated clocks. The figures are those of run R43, the release run of release 1.2 (`make signoff` from a clean checkout of b40c406 on the stages of R39 through detailed routing; run record R38 to R43). Release 1.1.2's (run R26, ed43017) are given where they differ.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| power, workload at SS | at most 40.0 mW | 32.9 mW (release 1.0: 63.2 mW) | R26, ed43017 |
-| power outside the SRAMs | at most 11.0 mW | 10.0 mW (release 1.0: 12.0 mW) | R26, ed43017 |
-| SRAM power as the sign-off counts it | Liberty power plus 2.0 mW each | 22.9 mW: 0.29 mW of Liberty power (clock-pin energy of accessed cycles, leakage) plus 2.0 mW, for each of ten SRAMs (release 1.0: 3.12 plus 2.0 mW each) | R26, ed43017 |
-| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +16.9 ps at SS (worst of all corners and both modes), TNS 0 (release 1.0: +10.1) | R26, ed43017 |
-| hold at SS, TT and FF, both modes | >= 0 | +10.2 ps at FF, +19.2 ps at TT, +20.2 ps at SS, equal in both modes (release 1.0: +2.9, +8.6, +12.3) | R26, ed43017 |
-| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps | 336.4 ps, 63.3 ps (own script, no derates; TT 274.6 and 56.7, FF 240.6 and 52.6; release 1.0: 340.2 and 72.3) | R26, ed43017 |
-| clock-pin slew | at most 60 ps at TT | 37.4 ps at TT (42.6 at SS, 36.3 at FF), no pin over 60 ps at any corner or mode | R26, ed43017 |
-| data slew and capacitance | Liberty and SDC limits | met at every corner: worst slew 0.307 ns at SS against 0.32; no `scan_en` tree load over 288 ps in the ECO stage's own check | R26, ed43017 |
-| static IR drop per rail at SS | at most 3% | 0.81% (5.1 mV), fed at the chip's M8 straps every 20 um (integration document) | R26, ed43017 |
-| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | bus within 7.5 ps at setup and 7.3 ps at hold, `ahb_hrdata` 2.5 ps, `scan_out` 2.4 ps, at SS, TT and FF | R26, ed43017 |
-| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R26 |
-| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R26 |
-| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R26 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R26, ed43017 |
-| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R26, ed43017 |
-| final netlist against the RTL (`rtl`) | every register and output proved or settled | passed: 98 of 98 outputs, 8,254 of 9,382 registers and 1,372 of 1,390 SRAM inputs proved, the rest (1,146 points behind the 232 `[[retimed]]` registers) settled by 64 random runs of 20,000 cycles with no difference; `make rtl-delta` passes beside it (release 1.2's synthesis, not signed off: every point proved on its placed netlist with no list, run record R28 to R37) | R26, ed43017 |
-| cells | about 52,000 first planned, corrected to the measured count | 85,291 after placement, 93,846 routed (without fill) | R26, ed43017 |
-| utilization (cells, taps, SRAMs over the core) | 56% | 56.3% placed, 58.5% routed | R26, ed43017 |
+| power, workload at SS | at most 40.0 mW | 32.8 mW (release 1.1.2: 32.9 mW) | R43, b40c406 |
+| power outside the SRAMs | at most 11.0 mW | 9.98 mW (release 1.1.2: 10.0 mW) | R43, b40c406 |
+| SRAM power as the sign-off counts it | Liberty power plus 2.0 mW each | 22.8 mW: about 0.28 mW of Liberty power (clock-pin energy of accessed cycles, leakage) plus 2.0 mW, for each of ten SRAMs | R43, b40c406 |
+| compute clock, setup at SS, TT and FF | 0.904224 ns, WNS >= 0 | WNS +15.1 ps at SS (worst of all corners and both modes; release 1.1.2: +16.9), TNS 0 | R43, b40c406 |
+| hold at SS, TT and FF, both modes | >= 0 | +10.3 ps at FF, +15.1 ps at TT, +15.5 ps at SS, equal in both modes (release 1.1.2: +10.2, +19.2, +20.2) | R43, b40c406 |
+| clock insertion, skew at SS (`make clock-report`) | at most 350 ps, 80 ps (with OCV) | 324.0 ps, 75.7 ps with the constraints' 5% derates, skew between sinks that share a data path with CRPR (TT 263.7 and 67.9, FF 235.3 and 65.0); without derates, as earlier releases quoted it, the flow's figures are 301.1 and 40.4 ps | R43, b40c406 |
+| clock-pin slew | at most 60 ps at TT | 36.2 ps at TT (40.7 at SS, 36.0 at FF), no pin over 60 ps at any corner or mode | R43, b40c406 |
+| data slew and capacitance | Liberty and SDC limits | met at every corner and mode: worst slew 0.288 ns at SS against 0.32, worst load 11.7 fF against 23.04; no `scan_en` tree load over 288 ps in the ECO stage's own check | R43, b40c406 |
+| static IR drop per rail at SS | at most 3% | 0.64% (4.0 mV), fed at the chip's M8 straps every 20 um (integration document) | R43, b40c406 |
+| two-instance model comparison (`make compare-instances`) | within 10 ps at every corner | bus within 5.7 ps at setup and 6.7 ps at hold, `ahb_hrdata` 2.5 ps, `scan_out` 2.8 ps, at SS, TT and FF | R43, b40c406 |
+| bus latency, west pin to east pin | at most 9 cycles, equal for every bin | 9 for all 6,236 bins | bench `test=workload`, R43 |
+| cycles per own bin, sustained | at most 2.0 | 2.00 | bench `test=workload`, R43 |
+| FFT, last basis sample to spectra valid (through STATUS) | at most 20,000 cycles | 4,120 | bench `test=workload`, R43 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R43, b40c406 |
+| mutants | 85% of all, 70% of control | 28 of 30 (two more proved equivalent by the sign-off), 19 of 20 | R43, b40c406 |
+| final netlist against the RTL (`rtl`) | every register and output proved or settled | passed with no `[[retimed]]` list: 98 of 98 outputs, 9,482 of 9,482 registers' next states, 9,472 of 9,472 clocks and resets, 1,390 of 1,390 SRAM inputs proved, no compare point left to random runs (release 1.1.2: 28,100 of 29,246 points proved, 1,146 settled by random runs behind 232 listed registers) | R43, b40c406 |
+| cells | about 52,000 first planned, corrected to the measured count | 86,856 after placement, 95,055 routed (without fill) | R43, b40c406 |
+| utilization (cells, taps, SRAMs over the core) | 56% | 56.7% placed, 58.8% routed | R43, b40c406 |
 | die | 170.1 x 272.16 um (46,290 to 46,300 um2) | 170.1 x 272.16 um (46,294 um2) | specification, Floorplan |
-| SLVT share (`make slvt-share`) | at most 32% | 4.8% (RVT 48.6%) | R26, ed43017 |
-| DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass | R26, ed43017 |
+| SLVT share (`make slvt-share`) | at most 32% | 1.9% (RVT 48.9%) | R43, b40c406 |
+| DRC, LVS, routing | no violation | 0 router violations, DRC (0 violations, 59,336 markers in 14 rules that stock blocks break too, not judged) and LVS pass | R43, b40c406 |
 
-## Release 1.2 (not signed off)
+## Release 1.2
 
-Release 1.2 is to prove the final netlist against the RTL register by register on its own, with no `[[retimed]]` list, at release 1.1.2's function, clock, ports, outline, limits, bench and power goals. What has landed, each with the report that called for it (run record R28 to R37):
+Release 1.2 (b40c406) proves the final netlist against the RTL register by register with no `[[retimed]]` list, mends the solver's torn record, and holds the clock tree to its insertion and skew limits with the constraints' derates, at release 1.1.2's ports, outline, limits and power goals. Each change names the report or failing test that called for it (run records R28 to R37 and R38 to R43):
 
-- Synthesis keeps every RTL register (`flow/synth.tcl`): no FSM recoding, `-keepdc` on `opt`, `opt_expr` and `wreduce` (no flip-flop merged with an equal one or tied off for a constant input), and `memory -nordff` (no register folded into a ROM's read port). Called for by R26's `rtl` notes: 1,146 compare points behind 232 listed registers rested on random runs, and 1,109 of those registers never changed in them. At synthesis this cost 58 flip-flops and 0.3% of the cell area; 9,257 of the 9,471 flip-flops carry a name that the RTL gives their net, the other 214 a name that synthesis gave it.
-- `make register-report` lists what the stock passes would take away and the flip-flops that the synthesis finds constant. Two RTL changes follow from it (design review R4-1 and R4-2): the Booth units no longer register the compressor tree's two lowest carry bits, 0 in all 32 instances, and one step register serves the twiddle indices of FFT products 1 and 2. Neither changes an output; the bench (12 of 12), the unit benches, `make formal` and the sign-off's bench, coverage and mutant checks pass unchanged. Copies that serve the function and constants of one instance are kept (R4-3, R4-4); 94 more constant registers, found by ABC and not by the stock passes, are kept and their removal is open (R4-5).
-- `signoff/pimc.toml` has no `[[retimed]]` entry. On the placement stage's netlist of the synthesis that R34 and R36 use, `signoff run --only rtl` (a probe configuration that is not committed) passed in 99 s: 98 of 98 outputs, 9,481 of 9,481 registers' next states, 9,471 of 9,471 clocks and resets and 1,390 of 1,390 SRAM inputs proved, no compare point resting on random runs, `points.txt` empty. Release 1.1.2's check (R26) took 1,539 s, proved 28,100 of 29,246 points and left 1,146 to random runs.
-- `make rtl-delta`, which chained the proof to release 1.0's netlist through a digest, is removed with its CI and sign-off steps and its bad inputs, since the `rtl` check proves the netlist on its own; the own checks are 19 steps.
-- Synthesis maps the cross-accumulator's lanes and update units and the solver's floating-point units in ABC runs of their own, and gives each constant pin a tie cell of its own; the clock-tree stage splits a leaf again when the repair leaves a clock pin over its slew bound. Called for by R28 (the lanes' setup at -14.9 ps, which the ECO stage could not move, and 48 slew violations on kept constant registers tied to one cell), R30 (the solver's adder at -14.8 ps after the clock tree) and R34 (45.4 ps against the stage's 45 ps bound).
+- Synthesis keeps every RTL register under its RTL name (`flow/synth.tcl`): no FSM recoding, `-keepdc` on `opt`, `opt_expr` and `wreduce`, and `memory -nordff`. Called for by R26's `rtl` notes (1,146 compare points behind 232 listed registers rested on random runs). `make register-report` lists what the stock passes would take away and the flip-flops that ABC finds constant; two RTL changes follow from it (design review R4-1 and R4-2), and the rest is kept (R4-3 to R4-5). `signoff/pimc.toml` has no `[[retimed]]` entry, and `make rtl-delta`, which chained the proof to release 1.0's netlist, is removed with its steps and bad inputs, since the `rtl` check proves the netlist on its own.
+- Solver: a solve whose RB the write-back lists again during the solve's record reads is dropped, with no weights written and nothing counted, and the RB is solved again from its new record (specification, Solver). Called for by the solver's unit bench, whose new cases (a second write-back of the same RB at 29 offsets around the solve's first read) failed on the earlier RTL with 40 and 32 errors for three and two branches: weight sets of neither record and pivot failures on well-conditioned records.
+- ECO stage: a round whose legalization fails clears fill in wider windows and places again (R39, DPL-0036), and hold cells serve only the hold repair (R41, a hold cell made a long wire's repeater).
+- Synthesis maps without ABC's `dc2`, which had turned the prefix adders into ripple chains so that the 650 ps target no longer bound (R36 failed in the ECO stage at -8.6 ps on the update unit's overflow path; the update unit's adder went from 23 to 79 logic levels). On the netlist with no wires, WNS at SS went from -35.7 to +58.9 ps for 0.2% more cell area. The solver's floating-point units keep ABC runs of their own; the cross-accumulator's lanes and update units no longer need them. Each constant pin has a tie cell of its own (R28).
+- Clock tree: after the entries' balancing, every leaf whose sinks are more than 9 ps early against the 95th percentile of the sink latencies at SS, and every sink tapped off a net that also feeds buffers, gets a chain of delay cells (R38: derated skew 86.6 ps after the clock-tree stage with the tree as before, 65.8 ps with the leaves balanced). A leaf over the slew bound after the repair is split again (R34).
+- `make clock-report` measures insertion and skew with the constraints' 5% derates, skew between sinks that share a data path with CRPR, and fails above 350 ps or 80 ps at SS. On R43's final database the flow's own figures without derates read 301.1 ps and 40.4 ps, against 324.0 ps and 75.7 ps derated.
+- The layout was built again, not changed by an ECO on release 1.1.2's database; the tree holds no ECO script or metal patch of an earlier layout, since every ECO of this project is the flow's own ECO stage.
+- Documents: thirteen cases that the specification and the interface left open or stated wrongly are closed (reset edges, `hclk` range and stop, clear timing, STATUS clears, FFT time for two branches).
 
-Release runs, each from a clean clone with `build/` linked to an empty folder and an empty `HOME`, no stage copied in: R28 (1273988) failed in the ECO stage on setup and slew; R30 and R31, R32 and R33 were stopped when the candidate changed; R34 (d5ed018) failed in the clock-tree stage on the slew bound; R36 (9140b11, `make signoff` with `SIGNOFF_ARGS=--record`) failed in the ECO stage with setup at -8.6 ps at SS on `u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg`, which its repair (Vt swap, sizing, buffering) could not move; it was the stage's only error (hold +9.9 ps at FF in both modes, no slew or capacitance violation after the leakage recovery), and no sign-off check ran. R37 (`make eco` beside it) repeated it through the first ECO round and was stopped. That path's logic is still a ripple chain: the update unit's own ABC run has a worst path of 780 ps in ABC's model, over the 650 ps target, so the target again does not bind and the adder on this path is mapped for area (which path sets that run was not read; the solver's adder unit's run is at 1,120 ps). Mapping every prefix adder in a run of its own was tried at synthesis and made paths far worse (-333 ps on the netlist with no wires), since each run takes its adder's inputs as arriving at time 0. So release 1.2 has no release run that passed, and no release 1.2 commit is named.
+Release runs (run record R38 to R43), each `make signoff` from a clean clone with an empty `HOME` and `SIGNOFF_ARGS=--record`:
+
+- R39 (b6f6c58, empty build folder): setup +11.0 ps after global routing and -30.1 ps after detailed routing, on a path from a capture unit's read select to the FFT engine's read word; the ECO stage's first round then stopped on DPL-0036, two new buffers with no free site among the locked cells and fill (84 minutes). Fix: a failed legalization clears fill in wider windows and places again (21b8678).
+- R40 (e400dc4, leaves balanced to the 99th percentile, empty build folder, beside R39): derated skew 87.8 ps on its routed database, since the SRAM clock pins stayed behind the raised registers; stopped.
+- R41 (21b8678 on R39's stages): the first ECO round repaired a slew violation with a hold cell as a long wire's repeater (HB1xp67, 174 ps), and setup fell to -44.3 ps; stopped. Fix: hold cells are barred from a round's setup and design repairs (b40c406).
+- R42 (the two ECO fixes on R40's stages) was stopped once R40's skew was read, and a first start of R43 was killed when three ECO sessions ran out of memory.
+- R43 (b40c406 on R39's stages), the release run, started 01:18:25 UTC: one ECO round (setup +15.1 ps at SS, hold +10.1 ps at FF, no slew or capacitance violation; its legalization cleared the wider windows), leakage recovery to 46,451 RVT cells, then SIGNOFF PASS with 27 checks and every own-check step.
 
 ## Release 1.1.2
 
@@ -87,9 +96,12 @@ Release 1.1 (2e50d68) lowered the power of one copy from 63.2 to 32.9 mW at the 
 
 Still open, with the reason:
 
-- Release 1.2 has no release run that passed (R36: setup -8.6 ps at SS on `u_cross_accum.update[0].u_update.product[10]_reg` to `last_overflow_reg` after the ECO stage). The cause found so far: in an ABC run whose own worst path is over the 650 ps target (the update unit's 780 ps, the solver's adder unit's 1,120 ps, the cross-accumulator's 3,288 ps before the units were split off), the target does not bind and the other paths are mapped for area, so prefix adders become ripple chains. Taking the lanes, update units and floating-point units into runs of their own moved the worst paths but did not end them; mapping each prefix adder alone made them far worse. Holding every path of a run to the target is the next step.
-- The synthesis keeps 94 registers whose input ABC finds constant and that serve nothing (design review R4-5); removing them is an RTL change per multiplier shape and for six status bits, not made.
-- 214 flip-flops carry a name that synthesis gave their net rather than one the RTL gives it (162 of them a lane's `addend` for its multiplier's `product`); the `rtl` check pairs them without help.
+- The synthesis keeps 102 registers whose input ABC finds constant (design review R4-5); 100 of them serve nothing, and removing them is an RTL change per multiplier shape and for six status bits, not made.
+- Some flip-flops carry a name that synthesis gave their net rather than one the RTL gives it (a lane's `addend` for its multiplier's `product`, for example); the `rtl` check pairs them without help.
+- A solve is dropped and started again each time the write-back lists its RB during the solve's record reads. Outside the timing contract, an RB whose bins come back every 24 cycles or so could see most of its solves dropped until those bins stop; its last listing is then solved. Within the contract an RB is never listed again during its own solve.
+- The specification does not say what happens when `rst_n` is pulsed while `hclk` is stopped: the handshake that the minimum reset length rests on cannot then complete, and after the reset the compute domain may take the last bundle again, with any CLEAR or STATUS clear in it.
+- The clock tree meets its derated skew limit with a small margin (75.7 ps against 80 at SS in R43). The leaf balancing moves registers only; the SRAM clock pins follow the entries' balancing, and raising the registers further (to the 99th percentile of the sink latencies, R40) left the SRAMs behind and gave 87.8 ps after routing. Each ECO round's legalization clears wider windows of fill when its first attempt fails, which it did in every ECO run of this layout (R39, R41, R43).
+- The FFT engine's read multiplexer crosses the die from the three capture SRAM pairs to the read word, and its wires came out longer in detailed routing than in global routing (R39: setup +11.0 ps after global routing, -30.1 ps after detailed routing); the ECO stage repaired it (R43: +15.1 ps after one round).
 - From the global route on, the databases of two builds from empty folders differ in 8 to 20 bytes, while their logs, DEF files, guides and extracted parasitics are equal (R26 against R27). The first difference is an object index one apart, which fits the access points that the four-thread pin access of the global-route stage writes in its own order; that is not confirmed. Every figure and the layout repeat.
 - Within an ECO round the resizer reported the FF hold path into `u_bin_path.g_stage[7].tag[8]_reg/SI` repaired without a buffer on it (R25); a new session on the same files repaired it. Why was not found; the scan-in hold buffers stand in for it, and other hold paths still rest on the resizer's own count, checked by the next round's session.
 - For R23's failing pin the region boundary that the router stopped at was not established (R19's wire end lies on a global-routing cell boundary that is a region edge if the first pass's regions are seven cells wide from the origin, which was not read from the run). The rule that routes again every net whose wire touches a pin in more than one global-routing cell covers both, and costs about 2,000 nets of routing a round.
@@ -104,16 +116,16 @@ Release 1.0 is commit aa6a23b, signed off by its release run R14 (`make signoff`
 
 ## Closed and open
 
-Closed: the specification, interface and design review, including the review of the release 1.1 changes; the reference model and its cases; the RTL with its one release 1.1 change; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with gated SRAM clocks and slew-bounded leaves, routing on M2 to M7, the ECO stage with leakage recovery, fill, GDS and the hand-off views with early and late timing models; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, the back-end bad cases, the power report; release 1.1.2's commit also has the netlist delta against release 1.0 beside the sign-off's `rtl` check, which later commits replace by the `rtl` check's own proof).
+Closed: the specification, interface and design review, including the review of the release 1.1 changes; the reference model and its cases; the RTL with its release 1.1 and 1.2 changes; the self-checking bench (twelve runs, coverage and mutants pass); constraints for `func` and `shift`; synthesis, floorplan, power grid, scan insertion and stitching; placement, the designed clock tree with gated SRAM clocks and slew-bounded leaves, routing on M2 to M7, the ECO stage with leakage recovery, fill, GDS and the hand-off views with early and late timing models; the own checks (utilization, clock insertion, skew and slew, SLVT share, scan shift with a processed symbol, the four-state run, the two-instance comparison at every corner, the LEF abstract, the back-end bad cases, the power report; the `rtl` check proves the final netlist against the RTL with no list); the solver's record mend with its unit test; the derated clock tree and its check.
 
 Open: the open items above.
 
 ## Known weaknesses
 
-- The sign-off's `rtl` check proves 28,100 of 29,246 compare points; the 1,146 behind the 232 registers listed as `[[retimed]]` rest on 64 random runs of 20,000 cycles, and 1,109 registers behind the list never changed in those cycles, so for them the check shows nothing (run R26's notes; R24's were 1,147 and 1,109). The same registers were paired by release 1.0's check without a list; the check stops pairing them once an SRAM clock passes a clock gate (run record R18). `make rtl-delta`, beside it, compares two synthesized netlists and takes the proof against the RTL from release 1.0's sign-off through a digest; it reads the SRAM gates' function from their cell and pins. Keeping the registers' names through synthesis, the command's other remedy, is done after release 1.1.2 (Release 1.2, not signed off): on the placed netlist of that synthesis the check proves every point with no list, but no release run of it has passed yet. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run in full.
+- The sign-off's `rtl` check proves every output, register and SRAM input of the final netlist with no compare point left to random runs (R43), since synthesis keeps every register of the RTL under a name the check pairs. The sign-off's `equiv` (final against synthesized netlist), `gatesim` (the bench on both netlists) and the bench itself run in full.
 
 - The `scan_en` tree is built at placement and repaired after global routing and, where its routed slew is over 288 ps, in the ECO rounds; nothing times it, since both modes hold it by case analysis.
-- Margins at release 1.1.2 (R26): setup +16.9 ps at SS, hold +10.2 ps at FF, clock insertion 13.6 ps under its 350 ps budget at SS. A rebuild whose placement differs can still miss the insertion budget.
+- Margins at release 1.2 (R43): setup +15.1 ps at SS, hold +10.3 ps at FF, derated clock insertion 26.0 ps under its 350 ps limit and derated skew 4.3 ps under its 80 ps limit at SS. A rebuild whose placement differs can miss either clock limit.
 - The ECO stage repairs setup by Vt swap, sizing and buffering, and skips a `repair_design` that stops on RSZ-0074.
 - The early timing models are the late ones with each clock-to-output table moved by a constant, so they are exact at the port's own load only. The comparison covers the `ul` bus at the next copy's pin load and `ahb_hrdata` and `scan_out` at loads of 2 to 40 fF; a chip load outside that range is not compared.
 - Three mutants survive the bench (the bars pass): the solver's busy flag falling at the last grant (only the unit bench sees it, since the flag drives nothing but its own clock gate), and two that `make formal` proves by sequential equivalence from reset to change no output, the FFT front clock gate's enable held at 1 (at the FFT engine's ports, with the buffer pins compared as the SRAM macros use them) and a bit of the trailing-zero count of the solver's aligner (at the solver's ports). `make formal-bad` shows each proof failing on a mutant of the same logic that does change an output.
@@ -143,7 +155,7 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-lef` | holds the LEF abstract to the ports, pin edges and layers, bus alignment, straps and obstructions (`make check-lef-bad` for its bad inputs) |
 | `make compare-instances` | times two abutted copies on the Liberty views and flat, at SS, TT and FF |
-| `make clock-report` | clock insertion, skew and clock-pin slew at every corner and mode |
+| `make clock-report` | clock insertion and skew with the constraints' derates (skew between sinks that share a data path, with CRPR) and clock-pin slew, at every corner and mode |
 | `make datapath-report` | where the own-bin datapath sits against the bus pins, and where the worst setup paths run (a report) |
 | `make power-report` | power by group, threshold voltage and unit, and each unit's register clocking, from the last sign-off run (a report) |
 
