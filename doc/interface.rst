@@ -32,7 +32,7 @@ Ports
      - in
      - south
      - 
-     - fabric clock, asynchronous to ``clk`` at any phase, with a period from 4.069 ns (245.76 MHz) to 9 ns. It may stop while ``clk`` runs, and STATUS then shows the current word within 40 ``hclk`` cycles after it restarts.
+     - fabric clock, asynchronous to ``clk`` at any phase, with a period from 4.069 ns (245.76 MHz) to 9 ns. It may stop while ``clk`` runs, and STATUS then shows the current word within 40 ``hclk`` cycles after it restarts. ``hclk`` must run while ``rst_n`` is low.
    * - ``hresetn``
      - 1
      - in

@@ -98,8 +98,7 @@ Still open, with the reason:
 
 - The synthesis keeps 102 registers whose input ABC finds constant (design review R4-5); 100 of them serve nothing, and removing them is an RTL change per multiplier shape and for six status bits, not made.
 - Some flip-flops carry a name that synthesis gave their net rather than one the RTL gives it (a lane's `addend` for its multiplier's `product`, for example); the `rtl` check pairs them without help.
-- A solve is dropped and started again each time the write-back lists its RB during the solve's record reads. Outside the timing contract, an RB whose bins come back every 24 cycles or so could see most of its solves dropped until those bins stop; its last listing is then solved. Within the contract an RB is never listed again during its own solve.
-- The specification does not say what happens when `rst_n` is pulsed while `hclk` is stopped: the handshake that the minimum reset length rests on cannot then complete, and after the reset the compute domain may take the last bundle again, with any CLEAR or STATUS clear in it.
+- A solve is dropped and started again each time the write-back lists its RB during the solve's record reads. This can happen to an RB with 24 or more bins in a symbol, whose records reach the write-back at least 24 cycles apart while its bins last. Its last listing is solved, within the timing contract before the next symbol's bins (item 5), so no output changes.
 - The clock tree meets its derated skew limit with a small margin (75.7 ps against 80 at SS in R43). The leaf balancing moves registers only; the SRAM clock pins follow the entries' balancing, and raising the registers further (to the 99th percentile of the sink latencies, R40) left the SRAMs behind and gave 87.8 ps after routing. Each ECO round's legalization clears wider windows of fill when its first attempt fails, which it did in every ECO run of this layout (R39, R41, R43).
 - The FFT engine's read multiplexer crosses the die from the three capture SRAM pairs to the read word, and its wires came out longer in detailed routing than in global routing (R39: setup +11.0 ps after global routing, -30.1 ps after detailed routing); the ECO stage repaired it (R43: +15.1 ps after one round).
 - From the global route on, the databases of two builds from empty folders differ in 8 to 20 bytes, while their logs, DEF files, guides and extracted parasitics are equal (R26 against R27). The first difference is an object index one apart, which fits the access points that the four-thread pin access of the global-route stage writes in its own order; that is not confirmed. Every figure and the layout repeat.
